@@ -1,0 +1,48 @@
+{
+  "top": "todorokite_trs",
+  "files": [
+    "rtl/trs_pkg.sv",
+    "rtl/trs_clock_gate.sv",
+    "rtl/trs_sync.sv",
+    "rtl/trs_sram_64x64.sv",
+    "rtl/trs_sram_128x64.sv",
+    "rtl/trs_rst_tree.sv",
+    "rtl/trs_ahb_regs.sv",
+    "rtl/trs_cdc_config.sv",
+    "rtl/trs_cdc_counter.sv",
+    "rtl/trs_counters.sv",
+    "rtl/trs_intake.sv",
+    "rtl/trs_recip_rom.sv",
+    "rtl/trs_grad_lane.sv",
+    "rtl/trs_stage_rf.sv",
+    "rtl/trs_packer.sv",
+    "rtl/trs_msg_out.sv",
+    "rtl/trs_ret_scatter.sv",
+    "rtl/trs_warp_track.sv",
+    "rtl/trs_drain.sv",
+    "rtl/todorokite_trs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "todorokite_trs_tb",
+    "files": ["tb/todorokite_trs_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gradient.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/todorokite_trs.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
