@@ -1,0 +1,167 @@
+=============================
+todorokite-trs design review
+=============================
+
+The plan was reviewed before any design work, from the partition hand-off
+sheet and the plan alone, by working concrete cases through it. Each finding
+below was shown with a failing case and fixed in the plan, and the design
+specification describes the fixed design. A second reading of the plan added
+the cases R2-1 to R2-5. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 41 8 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Staging entries were taken at I0 and given back at M, so each was held
+       about ten cycles. With 16 entries intake stalled two cycles in every
+       ten, giving 1.6 lanes a cycle and 18 cycles for a 32-lane warp.
+     - high
+     - Entries are taken at P and given back when Q registers the read
+       selects. Intake and the gradient lanes stall together on one
+       registered stall. An entry is held about four cycles, so 12 to 20
+       entries all carry two lanes a cycle.
+     - workload (``warp_accept_cycles`` at most 16)
+   * - DR-2
+     - Issue checked only tags and the outstanding limit. With ``msg_ready``
+       low for four cycles a third message reached M with no room, its
+       entries were freed and its lane-origin row written, and its warps
+       never drained.
+     - high
+     - Issue counts room in a message queue of at least three entries,
+       including messages already in Q and M.
+     - backpressure
+   * - DR-3
+     - The handle compare at G4 was two updates old. One beat evicted a bin
+       and reopened it for handle H, and the next beat appended to it on its
+       stale match, so its lanes were sent with handle H.
+     - high
+     - The compare is made as lanes enter G6, registered, and corrected at P
+       for every bin change of that cycle.
+     - handles
+   * - DR-4
+     - The correction covered only appends. A bin that closed by age in the
+       same cycle took two more lanes after it had entered the closed-bin
+       queue, and those lanes were never issued. An age-limit change or a
+       disable flush closes all four bins at once.
+     - high
+     - Every close of the cycle (full, age, conflict, eviction, flush)
+       counts as a miss.
+     - age_flush
+   * - DR-5
+     - A two-beat drain buffer behind a five-cycle loop gave two beats every
+       five cycles. A warp took 20 cycles to drain against 16 to enter, and
+       the warp slots filled up.
+     - high
+     - The drain output queue holds at least five beats, counted by the read
+       issue.
+     - workload (``drain_cycles`` at most 8), backpressure
+   * - DR-6
+     - After ``rst_n`` alone every tag was free. A late return for an old tag
+       arrived after the tag was issued again, was written into the new
+       message's lanes, underflowed a pending count and freed the tag early.
+     - high
+     - An outstanding vector drops and counts every return whose tag is
+       free. ``rst_n`` also resets the texture unit.
+     - stray_return, core_reset
+   * - DR-7
+     - ``rst_n`` alone reset the core's settings while the registers kept
+       theirs, with no send pending. A counter read during a long core reset
+       held ``ahb_hreadyout`` low throughout.
+     - high
+     - After its reset the core asks for a reload and keeps intake closed
+       until the settings arrive. The core's reset state crosses into
+       ``hclk``, and counter reads during it complete at once with zero.
+     - core_reset, registers
+   * - DR-8
+     - ``hresetn`` through a two-flop synchronizer kept the subordinate in
+       reset for two more edges, so the first write after reset completed
+       with OKAY and was lost.
+     - high
+     - ``hresetn`` resets the ``hclk`` flops directly. ``rst_n`` passes a
+       registered tree, and every core port stays closed until it releases.
+     - fabric_reset, core_reset
+   * - DR-9
+     - The slow-corner LVT FO4 is 22.3 ps, not 20 ps. Five stages of 32 FO4
+       need 714 ps of logic and leave about 20 ps of the 909 ps for wire, so
+       repair would spread SLVT through both lanes.
+     - medium
+     - Six stages of about 27 FO4 (595 ps), leaving about 140 ps.
+     - gradient, placed timing at SS in runs/
+   * - DR-10
+     - The SRAM Liberty charges 1.345 pJ on every ``rclk`` and ``wclk``
+       edge, about 5.9 mW a macro with free-running clocks, on top of the
+       1.5 mW that the IR budget counted.
+     - medium
+     - The wrappers gate ``rclk`` and ``wclk`` with the read and write
+       enables. The grid over the macros is sized for the Liberty power plus
+       1.5 mW each.
+     - sign-off power and IR runs in runs/
+   * - DR-11
+     - An outline drawn at 56% of the synthesized area ends at about 60 to
+       69% once scan flops, taps, the clock tree and hold buffers (8 to 24%
+       of cell area) are added.
+     - medium
+     - The outline is fixed at RTL freeze from the first routed design, so
+       that the final layout measures 56%.
+     - utilization script on the final layout
+   * - R2-1
+     - With ``msg_ready`` low and 15 of 16 entries in use, a lane's
+       registered match hits bin 0 and the stall holds it in front of P. Bin
+       0 closes by age two cycles later. When the stall ends the lane is
+       appended to the closed bin, is never issued, and its warp never
+       drains.
+     - high
+     - The registered match is kept off the stall clock gate, and every bin
+       change is applied to it in each stalled cycle.
+     - stall_age
+   * - R2-2
+     - ``hit_ready`` cannot depend on the arriving warp slot. A beat for
+       closed slot 3, with four lanes pending, is captured and raises the
+       pending count to six. After the four returns two remain, the slot
+       cannot drain, the beat cannot enter G1, and intake stops for good.
+     - high
+     - The warp state is updated when a beat is taken into G1, not at
+       capture.
+     - slot_reuse
+   * - R2-3
+     - ``hresetn`` clears a settings request and its data just after launch,
+       while the core's synchronizer has already taken the request. The
+       core then captures reset values or a mix of old and new bits. A core
+       reset can likewise clear a counter snapshot while its acknowledge is
+       crossing.
+     - high
+     - Crossing data registers have no reset and load only for a new
+       request, once request and acknowledge are both low.
+     - fabric_reset, core_reset
+   * - R2-4
+     - With 12 entries, lanes 0 to 2, 3 to 5, 6 to 8 and 9 to 11 use four
+       handles with no slot conflict. Four bins hold three lanes each, no
+       entry is free, and no lane can reach P to close a bin, so intake stops
+       until the age limit with the message port idle. 13 entries stall the
+       same way.
+     - medium
+     - The oldest open bin closes early when fewer than two entries are
+       free, no closed bin is waiting and no entries are about to be freed.
+     - small_file
+   * - R2-5
+     - After ``hresetn`` alone the registers read their reset values while
+       the core keeps its old settings, and nothing says when the core gets
+       the new ones. A later write of AGE alone could then change the enable
+       and the outstanding limit in mid-traffic.
+     - medium
+     - The ``hclk`` side sends its settings as soon as ``hresetn`` ends, and
+       the core keeps its old settings until they arrive. STATUS bit 1 shows
+       the send.
+     - fabric_reset
+
+The same review found these budgets sound as planned: the macro row against
+the die, the pins per edge on M4 and M6, the port budgets, the lane-origin
+read to the farthest bank (about 65 um, about 330 ps), the 16-to-1 read trees,
+SRAM hold at the fast corner and the scan chains at 200 MHz.

@@ -1,0 +1,790 @@
+====================================
+todorokite-trs design specification
+====================================
+
+todorokite-trs stages any-hit texture requests for one shader core. Each cycle
+it can take two ray hits from the ray-traversal unit and compute an isotropic
+texture gradient for each of them. Lanes that use the same texture handle are
+packed into four-slot messages for the texture unit, which answers every
+message with one RGBA return. We scatter the returns into per-warp context
+banks, and once every lane of a warp has come back the warp drains to the
+register file, four lanes a beat. Settings and counters sit behind an AHB-Lite
+subordinate on the fabric clock.
+
+The block is hardened as one flat ASAP7 macro, ``todorokite_trs``, at
+1.10 GHz. Its targets are the specification's limits, which come from the
+partition hand-off sheet and are kept in ``signoff/todorokite_trs.limits.toml``.
+Ports, bus layouts, the register map and the outcome of every collision that
+can be seen at the ports are given in the interface specification
+(``doc/interface.rst``).
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - 909 ps
+     - 5 ns
+     - Core clock (1.10 GHz). Every unit except the AHB registers.
+   * - ``hclk``
+     - 2.5 ns
+     - 5 ns
+     - Fabric clock (400 MHz), asynchronous to ``clk``. AHB registers and
+       their side of the crossings.
+
+The functional mode ``func`` runs both clocks at speed. The scan shift mode
+``shift`` runs both clocks at 200 MHz with ``scan_en`` high. The constraints
+keep the clock names ``clk`` and ``hclk`` in both modes. The core period is
+never scaled in the flow, so every run from the first synthesis uses 909 ps.
+
+
+Units
+=====
+
+Every unit is one module in one file under ``rtl/``. SRAMs, clock gates and
+synchronizers are only used through their wrappers (``trs_sram_128x64``,
+``trs_sram_64x64``, ``trs_clock_gate`` and ``trs_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``trs_intake``
+     - Port register for both lanes (a two-beat skid buffer) and the take
+       into G1.
+   * - ``trs_grad_lane`` (two)
+     - Gradient pipeline G1 to G6 with one clock gate per stage. Contains the
+       reciprocal ROM ``trs_recip_rom``.
+   * - ``trs_stage_rf``
+     - Staging file of ``STAGE_ENTRIES`` entries of 88 bits, two write ports,
+       four read ports and one clock gate per entry.
+   * - ``trs_packer``
+     - Four open bins, the closed-bin queue, the staging free list, the tag
+       free list with its outstanding vector, and the outstanding limit.
+   * - ``trs_msg_out``
+     - Message output queue at the east edge. Writes the lane-origin row.
+   * - ``trs_ret_scatter``
+     - Return port register, tag check, lane-origin read and the four bank
+       write pipelines.
+   * - ``trs_warp_track``
+     - State of the eight warp slots (open or closed, valid mask, lanes
+       pending). Tells the drain which warps are ready.
+   * - ``trs_drain``
+     - Bank reads for one draining warp, two pipeline stages and the drain
+       output queue at the west edge.
+   * - ``trs_ahb_regs``
+     - AHB-Lite subordinate on ``hclk`` with the settings, status and the
+       counter read.
+   * - ``trs_cdc_config``, ``trs_cdc_counter``
+     - Request and acknowledge crossings for the settings and for the counter
+       snapshot.
+   * - ``trs_counters``
+     - Event counters on ``clk``.
+   * - ``trs_rst_tree``
+     - Registered reset tree of the core.
+   * - ``todorokite_trs``
+     - Top level.
+
+
+Forward path
+============
+
+A beat is captured in the port register (I0), taken into the gradient lanes,
+computed over six stages (G1 to G6), written into the staging file and packed
+(P), issued (Q), and read out into the message queue (M). With no stall a beat
+moves one stage a cycle. The table gives the edge at which each stage's
+registers load, for a beat captured at edge *i*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Stage
+     - Edge
+     - Action
+   * - I0
+     - *i*
+     - ``hit_*`` captured in the port register.
+   * - G1
+     - *i* + 1
+     - Beat taken from the port register, warp state updated. t and the
+       spread angle rounded to BF16, reciprocal ROM read, cone product
+       started.
+   * - G2, G3
+     - *i* + 2, *i* + 3
+     - Cone product finished, FP32 add of the cone width, width at the hit
+       rounded to BF16.
+   * - G4, G5
+     - *i* + 4, *i* + 5
+     - Product with the BF16 texel scale, then with the reciprocal. As the
+       lanes enter G6 the packer compares their handles with the open bins
+       and registers the match.
+   * - G6
+     - *i* + 6
+     - Rounding to FP16.
+   * - P
+     - *i* + 7
+     - Each lane written into a free staging entry and appended to a bin.
+   * - Q
+     - a cycle after the bin closes, or later
+     - Bin issued. Four one-hot read selects and the tag registered, the
+       bin's entries returned to the free list.
+   * - M
+     - Q + 1
+     - Read trees load the message output queue, lane-origin row written at
+       the tag.
+
+Intake
+------
+
+The port register holds up to two beats, and ``hit_ready`` is a flop that
+is high while it has room. The oldest beat is taken into G1 only when the
+stall is low, intake is open and the warp slot of every valid lane in the
+beat is open. Intake is open when the enable is set, the core has received
+its settings since its reset, and the core is out of reset. A beat that cannot
+be taken waits at the head of the port register and holds back the beats
+behind it.
+
+The warp state is updated at the take, never at capture. A captured beat for
+a closed warp slot therefore does not touch that slot's pending count, so the
+closed warp can still drain. Once it has drained the slot reopens and the
+beat goes on. A beat with no valid lane is taken in order and discarded.
+
+Gradient lanes and the stall
+----------------------------
+
+The two lanes run in lockstep. The whole pipeline and the take from the port
+register stall together on one registered stall, applied through the
+per-stage clock gates. The stall is raised one cycle ahead when fewer than two
+staging entries will be free at P. The packer's registered handle match is
+kept off these clock gates and is updated with every bin change in each
+stalled cycle, so a lane that waits in front of P never joins a bin that
+closed while it waited.
+
+Staging file
+------------
+
+The staging file holds ``STAGE_ENTRIES`` entries (16 planned, 12 to 20
+allowed) of 88 bits, in flops behind one clock gate per entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - u
+     - Interpolated u, FP32, as received
+   * - [63:32]
+     - v
+     - Interpolated v, FP32, as received
+   * - [79:64]
+     - gradient
+     - Result of the gradient lane, FP16
+   * - [82:80]
+     - warp
+     - Warp slot of the lane
+   * - [87:83]
+     - lane
+     - Lane number within the warp
+
+Lane 0 writes through port 0 and lane 1 through port 1, each into an entry
+taken from the free list at P. An entry's clock gate is enabled only in a
+cycle where a write port names it. Read port *s* serves message slot *s*. Each
+read port is an AND-OR tree over all entries, driven by a one-hot select that
+Q registers (all zero for an empty slot). The two write ports never name one
+entry in the same cycle, and an assertion checks it.
+
+Packer rules
+------------
+
+A lane is at P in a cycle where the stall is low and G6 holds a valid lane.
+The packer keeps four bins, each open for one handle with four slots, and a
+lane always takes slot (lane number mod 4). The bin's age is the number of
+cycles since the cycle in which it opened, counted in every cycle, stalled or
+not. In each cycle the packer applies these steps in order.
+
+1. Closes at the start of the cycle, oldest bin first. Every open bin whose
+   age is at least max(1, age limit) closes. Every open bin closes while the
+   enable is low (flush). The early close below can close the oldest bin.
+   A bin closed in this step is a miss for the lanes of this cycle.
+2. Lane 0, then lane 1, so that lane 1 sees lane 0's update.
+
+   a. If an open bin has the lane's handle and the lane's slot is free, the
+      lane is appended.
+   b. If an open bin has the lane's handle and the slot is taken, that bin
+      closes (conflict) and a new bin opens for the handle with this lane.
+   c. If no open bin has the handle, a new bin opens with this lane. With four
+      bins open, the oldest closes first (eviction) and its place is reused.
+   d. A bin whose four slots are full closes at once, so the next lane with
+      that handle misses.
+
+3. Bins are ordered by the cycle in which they opened. Within one cycle,
+   lane 0's bin is older than lane 1's.
+
+The early close keeps a small staging file moving. At the start of a cycle,
+when fewer than two entries are free, no closed bin is waiting for issue and no
+entries are about to be freed, the oldest open bin closes. Take 12 entries and
+a warp whose lanes 0 to 2 use handle A, 3 to 5 use B, 6 to 8 use C and 9 to
+11 use D. The slots do not clash, so after six beats four bins hold three
+lanes each and every entry is in use. Without the early close no lane could
+reach P until a bin aged out, although the message port is idle. With it,
+bin A closes, issues and frees three entries, and intake goes on. With 16
+entries this close never fires while the message port is open.
+
+A closed bin waits in the closed-bin queue, which is ``STAGE_ENTRIES`` deep
+and so can never overflow. Bins issue in the order in which they closed, and
+among bins closed in one cycle the order is free. The head issues when the
+message output queue has room for it (counting messages already in Q and M),
+a tag is free, and fewer messages are outstanding than the outstanding limit.
+The limit takes values 0 to 255. Values above 128 act as 128, and 0 stops
+issue. Tags are taken lowest free first. A message is outstanding from its
+issue until its return passes the tag check.
+
+At Q the issue registers the four read selects and returns the bin's entries
+to the free list at the same edge. This is safe because the read at M cannot
+fail, and a lane that is given one of these entries writes it at the M edge at
+the earliest, when the read trees have already delivered the old contents.
+
+Message output
+--------------
+
+At M the four read trees load one entry of the message output queue, and the
+lane-origin row {valid, lane, warp} of each slot is written at the message's
+tag. The queue holds at least three messages, and ``msg_*`` leave from its
+head, which is a register. ``msg_ready`` feeds only the queue's pop logic.
+
+
+Gradient
+========
+
+The gradient of a lane is the cone width at the hit, times the texel scale,
+over \|n·d\|. It is defined bit for bit by the procedure below, and the
+reference model in ``model/`` implements exactly this procedure. The
+reciprocal ROM ``trs_recip_rom`` and the gradient test vectors are generated
+by that model.
+
+We use these conventions. RNE is rounding to nearest with ties to even. Every
+FP16 or FP32 input whose exponent field is 0 reads as a zero of the same sign
+(denormals are zero). Every intermediate FP32 result whose exponent after
+rounding is below the normal range is flushed to a zero of its sign, and one
+above the range becomes an infinity of its sign. The sign bit of \|n·d\| is
+ignored.
+
+1. Round the operands. tb = BF16(t), ab = BF16(F32(spread)),
+   sb = BF16(scale), and w0 = F32(width), where F32 is exact conversion from
+   FP16. BF16(x) adds 0x7FFF plus bit 16 of x to the FP32 bit pattern and keeps
+   the upper 16 bits. A carry out of the largest finite value gives infinity.
+   A NaN stays a NaN.
+2. Cone product. c = tb × ab, exact (8-bit by 8-bit significands), then
+   flushed or overflowed as above.
+3. Width at the hit. w = c + w0, an IEEE FP32 add with RNE. An exact zero
+   sum is +0 unless both operands are −0.
+4. wb = BF16(w).
+5. p = wb × sb, exact (16-bit significand), flushed or overflowed.
+6. Reciprocal. r = RECIP(\|n·d\|), a BF16 value. Let e be the 5-bit exponent
+   field and m the 10-bit fraction of \|n·d\|.
+
+   - e = 0 (zero or denormal) gives r = +infinity.
+   - e = 31 and m = 0 (infinity) gives r = +0.
+   - e = 31 and m ≠ 0 gives a NaN.
+   - Otherwise idx = m[9:2], and r has sign 0, BF16 exponent field 141 − e
+     and fraction T[idx] − 128, so r = 2^(14 − e) × T[idx] / 128.
+
+7. g = p × r, exact (24-bit significand), flushed or overflowed.
+8. Result. Round the significand of g to 11 bits with RNE (a carry may raise
+   the exponent). Then an unbiased exponent above 15 gives an infinity
+   (0x7C00 with the sign), and one below −14 gives a zero of the sign, so FP16
+   subnormals are flushed. An infinite g gives an infinity of its sign.
+
+A NaN at any input, and every inf × 0 or inf − inf on the way, gives 0x7E00
+(the canonical FP16 NaN). NaN propagates through every step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input case
+     - Result
+   * - Any NaN input
+     - 0x7E00
+   * - \|n·d\| zero or denormal, p finite and nonzero
+     - Infinity with the sign of p
+   * - \|n·d\| zero or denormal, p zero
+     - 0x7E00 (inf × 0)
+   * - \|n·d\| infinite, p finite
+     - Zero with the sign of p
+   * - \|n·d\| infinite, p infinite
+     - 0x7E00 (inf × 0)
+   * - t infinite and spread zero
+     - 0x7E00 (inf × 0 in step 2)
+   * - c and w0 infinities of opposite sign
+     - 0x7E00 (inf − inf in step 3)
+   * - Rounded result below 2^−14 in magnitude
+     - Zero with the sign of g
+   * - Rounded result at or above 2^16
+     - Infinity with the sign of g
+
+Reciprocal table
+----------------
+
+The table T has 256 entries, indexed by the upper eight fraction bits of
+\|n·d\|.
+
+   T[idx] = min(255, RNE(65536 / (256 + idx + 0.5)))
+
+Each entry is an integer from 128 to 255, and the ROM stores the 7-bit
+fraction T[idx] − 128. No entry falls on a tie. The first entries are 255,
+255, 254, 253 and the last are 129, 129, 128, 128. Entry 0 is clamped from
+256 to 255, so \|n·d\| = 1.0 gives r = 0.99609375 and not 1.0.
+
+Worked example
+--------------
+
+Take t = 10.0 (0x41200000), spread = 0x1419 (about 0.001), width = 0x211F
+(about 0.01), \|n·d\| = 0x3800 (0.5) and scale = 3.0 (0x40400000).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Step
+     - Value
+     - Bits
+   * - tb
+     - 10.0
+     - BF16 0x4120
+   * - ab
+     - 0.00099945068359375
+     - BF16 0x3A83
+   * - c
+     - 0.0099945068359375
+     - FP32 0x3C23C000
+   * - w
+     - 0.01999664306640625
+     - FP32 0x3CA3D000
+   * - wb
+     - 0.02001953125
+     - BF16 0x3CA4 (rounded up)
+   * - p
+     - 0.06005859375
+     - FP32 0x3D760000
+   * - r
+     - 1.9921875
+     - BF16 0x3FFF (e = 14, idx = 0, T = 255)
+   * - g
+     - 0.11964797973632812
+     - FP32 0x3DF50A00
+   * - result
+     - 0.11962890625
+     - FP16 0x2FA8
+
+A second case shows the table's clamp. With t = 2.0, spread = 0.5, width = 0,
+\|n·d\| = 1.0 and scale = 1.0, the result is 0x3BF8 (0.99609375).
+
+Depth of the gradient lanes
+---------------------------
+
+The reference document "Total Power-Optimal Pipelining and Parallel
+Processing under Process Variations in Nanometer Technology" (sections 4 and
+6) shows that at a fixed throughput each added stage costs flip-flop power
+that grows faster than linearly, and that path-delay spread grows as stages
+get shallower. Its best logic depth is about 12 FO4. Our supply is fixed and
+the parallel width is fixed at two lanes by the partition hand-off sheet, so
+a deeper pipeline buys no voltage. We therefore use the fewest stages that
+close 909 ps at the slow corner with margin, which is six (see Sizes and
+margins). Each stage holds about 27 FO4, more than twice the document's best
+depth, so the spread penalty of shallow stages does not arise. Because the
+staging entries are taken at P, the depth does not change the entry count.
+
+
+Return path
+===========
+
+The texture unit sends one return for each message, in any order, with no
+ready. The outstanding limit is the texture unit's credit, and every
+outstanding message already owns its lane-origin row and its bank rows, so a
+return can always be taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Action
+   * - 0
+     - ``ret_*`` captured in the port register (arrival).
+   * - 1
+     - Tag checked against the outstanding vector. A tag that is not
+       outstanding is dropped and counted. Otherwise the tag is released and
+       the lane-origin table is read at ``ret_tag``.
+   * - 2
+     - For each slot, {warp, lane group, valid} and the slot's 64 bits of
+       RGBA registered next to its bank.
+   * - 3
+     - Bank *s* written at row {warp, lane[4:2]} for every valid slot *s*,
+       with the write mask tied to all ones. Pending counts of the warps fall
+       by one per lane written.
+
+Bank *s* holds lane 4g + *s* of each warp at row 8 × warp + g, which is why a
+lane takes slot (lane number mod 4). An RTL assertion checks on every return
+that its banks are written at most four edges after arrival.
+
+
+Drain
+=====
+
+A warp slot can drain when it is closed (``hit_eow`` taken on its last lane),
+no lane is pending and it is not already draining. The drain serves one warp
+at a time and picks among ready warps by round robin. It reads lane groups 0
+to 7 from all four banks at row {warp, group}, one group a cycle, and sends
+four lanes a beat with their mask. ``drn_last`` marks group 7. The slot
+reopens when group 7 has been read from the banks.
+
+A bank read cannot be held, so a read is issued only against free space in
+the drain output queue, counting reads still in flight. The queue holds at
+least five beats. A lane that was not submitted is sent as zeros with its mask
+bit low, because its bank row may still hold an older warp's data.
+
+
+Settings, counters and crossings
+================================
+
+The settings (enable, age limit and outstanding limit) live in
+``trs_ahb_regs`` on ``hclk``, and the core uses its own copy of them. They
+cross to ``clk`` through a four-phase request and acknowledge handshake with
+two-flop synchronizers. The data registers of the crossing have no reset and
+load only when a new send starts, which is only once request and acknowledge
+are both low. Their data is therefore stable whenever the other side samples
+it, even if one side is reset in the middle of a send. Every send carries all
+three settings. A send starts in three cases:
+
+- after an AHB write to CTRL, AGE or OUTLIM,
+- as soon as ``hresetn`` ends,
+- when the core asks for a reload after its own reset.
+
+A cause that arrives while a send is in flight leads to one more send after
+it, loaded from the registers as they then stand. The core therefore always
+ends with the registers' latest values.
+
+A counter read on AHB requests a snapshot from the ``clk`` side and holds
+``ahb_hreadyout`` low until it returns. The snapshot registers follow the same
+rule as the settings data. The core's reset state is synchronized into
+``hclk``, and while it shows the core in reset a counter read completes at
+once with zero data. No other signal crosses between the domains.
+
+Disabling the stager closes intake after the current beat and flushes the
+open bins. Lanes already in the gradient lanes still reach P and are issued.
+Returns and drain go on.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 8 18 32
+
+   * - Use
+     - Macro
+     - Count
+     - Size
+     - Wrapper
+   * - Lane-origin table, 128 × 64
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 × 33.6 um
+     - ``trs_sram_128x64``
+   * - Context banks, 64 × 64
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 × 28.0 um
+     - ``trs_sram_64x64``
+
+Both macros are 1R1W with ``rclk`` and ``wclk`` taken from ``clk``. The
+lane-origin row of a tag holds slot *s* in bits [9s + 8 : 9s] as {valid,
+lane[4:0], warp[2:0]}, and bits [63:36] are zero. A context bank row holds one
+lane's 64-bit RGBA.
+
+The kit's macros are used in place. The kit's Verilog for them has the wrong
+ports, so ``sim/`` holds our own models, written from the LEF's pins and the
+Liberty. Read data changes after the rising ``rclk`` edge that samples
+``ren_in`` high and holds until the next read. The Liberty is a single typical
+view, so the macros carry a 10% timing derate at every corner, and every figure
+that depends on them is marked as an estimate. Their signal pins are all on
+the west edge of the macro on M4, and each input needs hold buffering at the
+fast corner.
+
+The Liberty charges energy on every edge of ``rclk`` and ``wclk``, so the
+wrappers gate ``rclk`` with the read enable and ``wclk`` with the write
+enable through ``trs_clock_gate``, with ``scan_en`` as test enable. A read and
+a write of the same row in one cycle never happen by design, and an assertion
+in each wrapper checks it.
+
+
+Reset
+=====
+
+Both resets are active low, can be asserted at any time and are deasserted
+synchronously to their own clock. They are timed as inputs of their clocks and
+drive synchronous resets, because no ASAP7 scan flop has an asynchronous one.
+Only control state is reset (valid bits, counters, state machines). Pipeline
+payloads, queues and the macros are not.
+
+Core reset
+----------
+
+``rst_n`` is registered at the pin and passes two more flops of the reset
+tree, three in all, before it becomes the core's reset. Let A be the first
+``clk`` edge that samples ``rst_n`` low. The core runs on through edges A + 1
+and A + 2 and is cleared at A + 3. Everything in flight in the core is then
+lost: beats in the port register and the gradient lanes, staging entries,
+open and closed bins, queued messages and drain beats. Every tag becomes free,
+every warp slot opens with nothing pending, the counters clear, and the core's
+copy of the settings is dropped. ``rst_n`` also resets the ray-traversal unit,
+the texture unit and the register file, so no return for an old tag arrives
+afterwards. A stray one would be dropped by the tag check anyway.
+
+Let R be the first ``clk`` edge that samples ``rst_n`` high. The core's flops
+leave reset at edge R + 3. ``hit_ready`` is high after that edge, so the first
+hit is accepted at edge R + 4. The port register can hold two beats, but none
+is taken into G1 until the core has asked for a reload and received the
+settings. A return is captured from edge R + 3 on, and until a message has
+issued it is a stray. ``msg_valid`` and ``drn_valid`` stay low until traffic
+has passed the intake.
+
+A core reset does not touch the ``hclk`` side. The registers keep their
+values, AHB transfers go on, STATUS shows the core in reset, and counter reads
+complete at once with zero data. A write made during the core reset is sent
+once the core is out of reset.
+
+Fabric reset
+------------
+
+``hresetn`` resets the ``hclk`` flops directly, with no synchronizer,
+because a synchronizer would keep the subordinate in reset for two more edges
+and drop the first transfer. From the first ``hclk`` edge that samples
+``hresetn`` low, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is zero, and an
+AHB transfer in progress is abandoned. Let H be the first ``hclk`` edge that
+samples ``hresetn`` high. An address phase sampled at edge H is taken.
+
+The core keeps running on its old settings throughout. As soon as
+``hresetn`` ends the ``hclk`` side sends its reset settings (enable 0, age
+limit 16, outstanding limit 128). When they arrive the core closes intake and
+flushes its open bins, as for any disable, and every lane already taken is
+still issued, returned and drained. A send that was in flight when ``hresetn``
+was asserted either completes with the values it carried or is lost. In both
+cases the reset settings follow. Counters are on ``clk`` and keep counting.
+
+
+Floorplan
+=========
+
+The core is a rectangle 1.3 wide to 1 tall. The forward path runs from west
+to east along the south half and the return path from east to west along the
+north half. The north edge has no pins, so the five macros sit flush against
+it, in their own orientation so that their pins face west, with 8 um channels
+between them.
+
+::
+
+                           north: no pins
+    +-------------------------------------------------------------+
+    | drain    | bank 0 | bank 1 | bank 2 | bank 3 | LOT | return |
+  W | drn_*    |     macros, pins facing west          |  ret_*   | E
+    |----------+---------------------------------------+----------|
+    | intake   | gradient   | staging   | packer, tags | message  |
+    | hit_*    | lanes 0, 1 | file      |              | msg_*    |
+    +-------------------------------------------------------------+
+           south: ahb_*, clk, hclk, rst_n, hresetn, scan_*
+
+The lane-origin table (LOT) sits at the east end of the macro row next to the
+return port. The staging file sits in the middle of the south band under a
+lower local density, because its read trees are the most congested logic, and
+the packer loop is kept compact beside it. The AHB registers sit south of
+centre. Pins, macros and density screens are placed by script and found by
+query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Edge
+     - Ports
+     - Inputs
+     - Outputs
+   * - West
+     - ``drn_*`` on the upper part, ``hit_*`` on the lower part
+     - 407
+     - 269
+   * - East
+     - ``ret_*`` on the upper part, ``msg_*`` on the lower part
+     - 265
+     - 348
+   * - South
+     - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
+     - 70
+     - 51
+   * - North
+     - none
+     - 0
+     - 0
+
+
+Clocking and power
+==================
+
+``clk`` enters from the south edge. Its tree is built over the register tree,
+and the SRAM clock pins hang on that same tree behind their wrapper gates, so
+that their arrivals match the flops that feed them. The core has three kinds
+of clock gate, all ``trs_clock_gate`` with ``scan_en`` as test enable: one per
+staging entry, one per gradient stage, and one on each SRAM clock pin.
+``hclk`` drives only the AHB registers and the ``hclk`` side of the crossings.
+The crossings are bounded by a maximum delay in the constraints, and their hold
+checks are removed, because their data is held stable across the handshake.
+
+M1 and M2 carry the rails. Straps on the middle layers connect down to the
+rails and run over the macros, whose supply pins are on M4. M8 and M9 carry
+only power, including the block's supply pins, from which the static drop is
+measured. Signal routing stops at M7.
+
+
+DFT
+===
+
+Scan uses muxed flops (``SDFH*``), swapped in and stitched by location by the
+project's OpenDB scripts. Chains never mix clocks. Chains 0 to 15
+(``scan_in[15:0]``, ``scan_out[15:0]``) are on ``clk`` and chain 16 is on
+``hclk``, each under about 500 flops. In shift mode ``scan_en`` is high, every
+clock gate is open through its test enable, and both clocks run at 5 ns. No
+chain ends on a synchronizer's first stage. The macros are not scanned. In the
+RTL the scan ports are present with ``scan_out`` tied low.
+
+
+Sizes and margins
+=================
+
+Staging entries
+---------------
+
+The entry count must carry two lanes a cycle (design review DR-1). A lane takes
+its entry at P and gives it back when Q registers the read selects. Take a warp
+of one handle in lane order. Lanes 0 and 1 are written at edge *p*, lanes 2 and
+3 fill the bin at *p* + 1, Q frees all four at *p* + 2, and the registered
+stall sees the free entries about one cycle later. An entry is therefore out of
+use for about four cycles, and two lanes a cycle need about 2 × 4 = 8 entries.
+Any size from 12 to 20 carries the full lane rate, and the rest of the file
+only holds bins that wait for partners when many handles are live. The entry
+count sets packing density, not the lane rate. We set ``STAGE_ENTRIES`` at the
+first synthesis, within 12 to 20, to come nearest the 50,000 placed cells that
+the partition hand-off sheet estimates, and the design is never padded to reach
+a size.
+
+Message output queue
+--------------------
+
+Issue counts free queue entries including messages already in Q and M, so no
+message reaches M without a place to go (DR-2). A message that leaves at edge
+*t* frees its entry, issue sees it in the next cycle and registers Q at
+*t* + 1, M loads the queue at *t* + 2, and that message can leave at *t* + 3.
+The loop is three cycles long, so one message a cycle needs at least three
+entries.
+
+Drain output queue
+------------------
+
+Reads are issued only against free queue space, counting reads in flight
+(DR-5). A beat that leaves at edge *t* frees space, a read is issued at
+*t* + 1, the bank data passes two stages at *t* + 2 and *t* + 3, the queue
+loads at *t* + 4, and the beat can leave at *t* + 5. The loop is five cycles,
+so one beat a cycle needs at least five beats of queue. A warp then drains in
+eight consecutive beats while ``drn_ready`` is high. A two-beat queue would
+give two beats every five cycles, 20 cycles a warp against 16 for intake.
+
+Gradient stages
+---------------
+
+At the slow corner an ``INVx1`` driving four ``INVx1`` in the LVT Liberty takes
+22.3 ps (24.4 ps rise, 20.3 ps fall). The whole gradient chain is about 160
+FO4. Each stage also pays the scan flop's 78 ps clock-to-output, 25 ps setup
+and 27 ps setup uncertainty, and we budget the 5% derate as 5% of the period
+(45 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Per stage
+     - Five stages
+     - Six stages
+   * - Logic
+     - 32 FO4, 714 ps
+     - about 27 FO4, 595 ps
+   * - Clock-to-output, setup and uncertainty
+     - 130 ps
+     - 130 ps
+   * - Derate
+     - 45 ps
+     - 45 ps
+   * - Left for wire (909 ps less the above)
+     - about 20 ps
+     - about 140 ps
+
+Five stages leave almost nothing for wire (DR-9), so repair would spread SLVT
+through both lanes. Six stages leave room for wire and for the operands that
+arrive from the west edge, and keep the lanes in LVT.
+
+Return bound
+------------
+
+The banks are written three edges after arrival, and the partition hand-off
+sheet allows four. The cycle from edge 1 to edge 2 carries the lane-origin read
+and about 65 um of wire to the farthest bank (about 330 ps). The spare edge is
+kept for a repeater stage if the floorplan needs one.
+
+A message's lane-origin row must be written at least two edges before its
+return can be read. The row is written at the edge that loads the message
+queue, the message can leave one edge later, its return can be captured one
+edge after that at the earliest and is read at the next edge. The write
+therefore leads the read by three edges, one more than needed.
+
+SRAM power
+----------
+
+The Liberty charges 1.345 pJ on each rising and falling edge of ``rclk`` and
+``wclk``. With free-running clocks one macro would take 1.345 pJ × 2 edges × 2
+clocks × 1.1 GHz = 5.9 mW, and the five macros 29.6 mW. With the gated clocks
+(DR-10) this energy is spent only in cycles with an access. The grid over the
+macro row is sized for the Liberty power at full activity plus the 1.5 mW that
+the specification's limits count for each SRAM in the static IR drop, 7.4 mW a
+macro and 37 mW for the row. The limit is 2% of 0.63 V per rail (12.6 mV).
+
+Outline
+-------
+
+Until RTL freeze the core is sized from the synthesized cell area plus the
+macros at about 50% utilization. Scan flops, taps, the clock tree, hold buffers
+and repair add 8 to 24% of cell area after synthesis, so an outline drawn at
+56% of the synthesized area would end between about 56% × 1.08 = 60% and 56% ×
+1.24 = 69%. At freeze we therefore fix the outline from the first routed design
+(DR-11), so that the final layout measures 56%.
+
+   core area = (routed cell area + 1217.2 um²) / 0.56
+
+   width = sqrt(1.3 × core area), height = sqrt(core area / 1.3)
+
+The 1217.2 um² are the five macros (4 × 234.08 + 280.896 um²). Width and
+height are rounded to the placement grid, and the die area then joins the
+specification's limits.
