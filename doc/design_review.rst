@@ -25,8 +25,9 @@ the cases R2-1 to R2-5. The last column names the testbench run
      - high
      - Entries are taken at P and given back when Q registers the read
        selects. Intake and the gradient lanes stall together on one
-       registered stall. An entry is held about four cycles, so 12 to 20
-       entries all carry two lanes a cycle.
+       registered stall. One handle in lane order keeps at most four
+       entries in use, and 16 entries carry two lanes a cycle with four live
+       handles.
      - workload (``warp_accept_cycles`` at most 16)
    * - DR-2
      - Issue checked only tags and the outstanding limit. With ``msg_ready``
@@ -42,8 +43,9 @@ the cases R2-1 to R2-5. The last column names the testbench run
        and reopened it for handle H, and the next beat appended to it on its
        stale match, so its lanes were sent with handle H.
      - high
-     - The compare is made as lanes enter G6, registered, and corrected at P
-       for every bin change of that cycle.
+     - The compare is made as lanes enter G6, against the bins as they stand
+       after that edge, and registered. At P a match counts only for a bin
+       that is still open and has not aged out or been flushed.
      - handles
    * - DR-4
      - The correction covered only appends. A bin that closed by age in the
@@ -75,9 +77,10 @@ the cases R2-1 to R2-5. The last column names the testbench run
        theirs, with no send pending. A counter read during a long core reset
        held ``ahb_hreadyout`` low throughout.
      - high
-     - After its reset the core asks for a reload and keeps intake closed
-       until the settings arrive. The core's reset state crosses into
-       ``hclk``, and counter reads during it complete at once with zero.
+     - A core reset sets a reload request, and intake stays closed until
+       the core takes a send that the ``hclk`` side started while it saw the
+       request. The request crosses into ``hclk`` as STATUS bit 0, and
+       counter reads while it is set complete at once with zero.
      - core_reset, registers
    * - DR-8
      - ``hresetn`` through a two-flop synchronizer kept the subordinate in
@@ -118,8 +121,9 @@ the cases R2-1 to R2-5. The last column names the testbench run
        appended to the closed bin, is never issued, and its warp never
        drains.
      - high
-     - The registered match is kept off the stall clock gate, and every bin
-       change is applied to it in each stalled cycle.
+     - The registered match holds during the stall. No bin can open without
+       a lane at P, so only closes can change, and at P a match counts only
+       for a bin that is still open and has not aged out or been flushed.
      - stall_age
    * - R2-2
      - ``hit_ready`` cannot depend on the arriving warp slot. A beat for
@@ -138,7 +142,9 @@ the cases R2-1 to R2-5. The last column names the testbench run
        crossing.
      - high
      - Crossing data registers have no reset and load only for a new
-       request, once request and acknowledge are both low.
+       request, once request and acknowledge are both low. The core's
+       acknowledge follows its synchronized request with no reset, and no
+       request starts in the first two ``hclk`` cycles after ``hresetn``.
      - fabric_reset, core_reset
    * - R2-4
      - With 12 entries, lanes 0 to 2, 3 to 5, 6 to 8 and 9 to 11 use four
@@ -147,8 +153,10 @@ the cases R2-1 to R2-5. The last column names the testbench run
        until the age limit with the message port idle. 13 entries stall the
        same way.
      - medium
-     - The oldest open bin closes early when fewer than two entries are
-       free, no closed bin is waiting and no entries are about to be freed.
+     - In a stalled cycle with no entry in a closed bin, the oldest open bin
+       closes early. This removes the deadlock, but 12 and 13 entries still
+       take about twice as long as 16 on four-handle traffic, so 16 are
+       built.
      - small_file
    * - R2-5
      - After ``hresetn`` alone the registers read their reset values while
@@ -156,9 +164,9 @@ the cases R2-1 to R2-5. The last column names the testbench run
        the new ones. A later write of AGE alone could then change the enable
        and the outstanding limit in mid-traffic.
      - medium
-     - The ``hclk`` side sends its settings as soon as ``hresetn`` ends, and
-       the core keeps its old settings until they arrive. STATUS bit 1 shows
-       the send.
+     - The ``hclk`` side starts the send of its settings two ``hclk`` cycles
+       after ``hresetn`` ends, and the core keeps its old settings until they
+       arrive. STATUS bit 1 shows the send.
      - fabric_reset
 
 The same review found these budgets sound as planned: the macro row against

@@ -331,8 +331,8 @@ Lane record
      - Texel scale
 
 The gradient computed from t, the cone width, the spread angle, \|n·d\| and the
-texel scale is defined bit for bit in the design specification
-(``doc/spec.rst``, section Gradient).
+texel scale is defined bit for bit in the todorokite-trs design
+specification, section Gradient.
 
 
 Hit intake
@@ -353,8 +353,10 @@ taken only when intake is open (the stager is enabled and the core has its
 settings) and the warp slot of each of its valid lanes is open. The warp
 slot closes when its ``hit_eow`` lane is taken, and it opens again when the
 warp has drained. The port register holds at most two beats, the waiting one
-included, and ``hit_ready`` stays low while it is full. With intake open and
-no closed warp slot in the way, one beat is accepted every cycle.
+included, and ``hit_ready`` stays low while it is full. ``hit_ready`` depends
+only on that room, so up to two beats are accepted while intake is closed.
+With intake open and no closed warp slot in the way, one beat is accepted
+every cycle.
 
 
 Message
@@ -384,7 +386,9 @@ always sits in slot *n* mod 4.
 
 Empty slots carry zeros in ``msg_u``, ``msg_v`` and ``msg_grad``. At least
 one slot of a message is valid. Messages leave in the order in which their
-bins closed. Among bins that closed in the same cycle the order is free.
+bins closed. Among bins that closed in the same cycle, those closed at the
+start of the cycle (age limit, flush, early close) come first, in a free
+order, then the bin closed by lane 0 and then the one closed by lane 1.
 
 
 Return
@@ -399,8 +403,9 @@ most one a cycle.
 A return whose tag is outstanding is accepted. Its tag is released at the edge
 after arrival, and its lanes are written into the context banks at the third
 edge after arrival, at the latest the fourth. A return whose tag is not
-outstanding is a stray. It is dropped and counted in DROPS, and it changes
-nothing else.
+outstanding at the edge after arrival is a stray. It is dropped and counted in
+DROPS, and it changes nothing else. A second return for one tag in the cycle
+after the first is therefore a stray.
 
 
 Drain
@@ -412,8 +417,10 @@ returned. It drains as exactly eight beats, groups 0 to 7 in order, with
 group is sent, even one whose mask is 0000. Lane 4g + *i* of the warp is in
 ``drn_data[64i +: 64]``, with ``drn_mask[i]`` set when that lane was
 submitted. The data of a lane that was not submitted is zero. With
-``drn_ready`` held high a warp drains in eight consecutive cycles. When
-several warps are ready, the order in which they drain is free.
+``drn_ready`` held high a warp drains in eight consecutive cycles. The block
+spends one cycle picking the next warp, so between two warps drained back to
+back the port is idle for one cycle. When several warps are ready, the order
+in which they drain is free.
 
 
 AHB registers
@@ -426,12 +433,14 @@ as a 32-bit word access whatever ``ahb_hsize`` says. Unmapped addresses read
 zero and ignore writes, and writes to read-only registers are ignored. Unused
 bits read zero. ``ahb_hresp`` is always OKAY.
 
-Every transfer completes with no wait state, except a counter read while the
-core is out of reset. That read holds ``ahb_hreadyout`` low in its data phase
-until the snapshot has crossed back from ``clk``, for at most 16 wait states.
-The value returned is the counter's value at some ``clk`` edge between the
-read's address phase and its completion. A read that follows a write on the
-bus returns the written value.
+Every transfer completes with no wait state, except a counter read while
+STATUS bit 0 is clear. That read holds ``ahb_hreadyout`` low in its data
+phase until the snapshot has crossed back from ``clk``. It takes three or four
+wait states when the crossing is idle, and at most seven when it closely
+follows another counter read or a reset. The value returned is the counter's
+value at some ``clk`` edge between the read's address phase and its
+completion, and a counter is updated one ``clk`` cycle after its event. A read
+that follows a write on the bus returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +470,8 @@ bus returns the written value.
      - STATUS
      - RO
      - 0x00000002
-     - [0] core in reset, [1] settings not yet taken by the core
+     - [0] core reset or reload pending, [1] settings not yet taken by the
+       core
    * - 0x10
      - LANES
      - RO
@@ -492,16 +502,20 @@ CTRL, AGE and OUTLIM are reset by ``hresetn``. The counters are 32 bits wide,
 live on ``clk``, wrap, and are cleared only by ``rst_n``. A write to CTRL, AGE
 or OUTLIM sends all three settings to the core. The age limit is the number
 of cycles a bin may stay open, and a bin opened in cycle *c* with age limit
-*L* closes at the start of cycle *c* + *L*. The outstanding limit bounds the
-number of messages issued and not yet returned.
+*L* closes at the start of cycle *c* + *L* if the limit does not change in
+that time. The outstanding limit bounds the number of messages issued and not
+yet returned. With the crossing idle, the send of a write starts in the cycle
+after its data phase, and the core takes it two or three ``clk`` edges after
+the request rises. The unit test measured 4.3 to 16.8 ns from the write to
+the core.
 
-STATUS bit 0 shows the core's reset, synchronized into ``hclk``, so it
-follows the core by a few ``hclk`` cycles. Bit 1 is set while the core may be
-using settings other than the registers'. It is set by a settings write (a
-STATUS read that follows the write sees it), by ``hresetn``, and whenever
-bit 0 is set. It clears once the core has acknowledged the registers' latest
-values. When STATUS reads 0 in bits [1:0], the core uses the values in CTRL,
-AGE and OUTLIM.
+STATUS bit 0 sets 2 to 3 ``hclk`` cycles after the core enters reset and stays
+set until the core has taken its settings after that reset. Bit 1 is set
+while the core may be using settings other than the registers'. It is set by
+a settings write (a STATUS read that follows the write sees it), by
+``hresetn``, and whenever bit 0 is set. It clears once the core has
+acknowledged the registers' latest values. When STATUS reads 0 in bits [1:0],
+the core uses the values in CTRL, AGE and OUTLIM.
 
 
 Where requests meet
@@ -573,15 +587,15 @@ read and written in one cycle.
 Issue and return on one lane-origin row
 ---------------------------------------
 
-A message's lane-origin row is written at the edge that loads the message
-queue. The message leaves at the next edge at the earliest, its return can be
-captured one edge later and is read one edge after that, so the row is
-written at least two edges (in the plan, three) before its return can read
-it. The tag is released only when its return passes the tag check, at the
-same edge as that read. The earliest issue that can take the tag again
-registers one edge later and writes the row one edge after that, so a
-reissued tag never overwrites a row that its previous return still has to
-read.
+A message's lane-origin row is written one edge after the edge that loads the
+message queue, which is the earliest edge at which the message can leave. Its
+return can be captured one edge later and is read one edge after that, so the
+row is written at least two edges before its return can read it. The tag is
+released only when its return passes the tag check, and its outstanding bit
+clears at the edge that reads the row. The earliest issue that can take the
+tag again registers one edge later and writes the row two edges after that,
+so a reissued tag never overwrites a row that its previous return still has
+to read.
 
 An AHB write and a settings send
 --------------------------------
@@ -591,16 +605,19 @@ settings. A write that lands while a send (after another write, after
 ``hresetn``, or for the core's reload) is in flight causes one more send,
 loaded from the registers as they stand when it starts. The order of the sends
 is the order of their causes, and the core ends with the registers' latest
-values once STATUS bit 1 clears. A write made while the core is in reset is
-applied after the reset, together with the reload.
+values once STATUS bit 1 clears. A send that reaches the core while it is in
+reset is acknowledged and dropped, so a write made while the core is in reset
+is applied after the reset, together with the reload.
 
 A counter read during a core reset
 ----------------------------------
 
 While STATUS bit 0 is set, a counter read completes with no wait state and
 returns zero. A counter read that is already waiting when the core enters
-reset completes either with the snapshot, if it has crossed, or with zero as
-soon as bit 0 sets. The core's counters restart from zero after the reset.
+reset completes through the crossing as usual, within the same bound of
+seven wait states. It returns the counter's value from before the reset, or
+zero if the snapshot was taken during the reset. The core's counters restart
+from zero after the reset.
 
 A stray return
 --------------
@@ -625,11 +642,13 @@ the slot reopens and the beat is taken.
 Settings changed in mid-traffic
 -------------------------------
 
-New settings apply from the cycle in which the core takes them. A lower age
-limit closes every bin that is already older at the start of the next cycle.
-A lower outstanding limit only holds back issue until enough returns have come
-in. Clearing the enable closes intake after the beat being taken, flushes the
-open bins, and lets the lanes already taken finish. Returns and drain go on.
+New settings apply from the cycle in which the core takes them, except the
+age limit, which applies one cycle later because the age compare is
+registered. A lower age limit then closes every bin that is at least that
+old. A lower outstanding limit only holds back issue until enough returns
+have come in. Clearing the enable closes intake after the beat being taken,
+flushes the open bins, and lets the lanes already taken finish. Returns and
+drain go on.
 
 
 Resets
@@ -657,7 +676,8 @@ ports at edges A to A + 3 are not defined, because the neighbours share
        wait in the port register and ``hit_ready`` falls when it is full.
    * - ``msg_*``
      - ``msg_valid`` is low after edge A + 3 and stays low until a lane has
-       been taken after the reset.
+       been taken after the reset. The other ``msg_*`` outputs are not reset
+       and are unknown until the first message.
      - Not reset. Every lane already taken is still issued.
    * - ``ret_*``
      - Ignored at edges A + 3 to R + 2 and captured from edge R + 3. Until a
@@ -665,21 +685,30 @@ ports at edges A to A + 3 are not defined, because the neighbours share
      - Not reset.
    * - ``drn_*``
      - ``drn_valid`` is low after edge A + 3 and stays low until a warp has
-       been accepted and returned after the reset.
+       been accepted and returned after the reset. The other ``drn_*``
+       outputs are not reset and are unknown until the first beat.
      - Not reset. Warps go on draining.
    * - ``ahb_*``
-     - Not reset. STATUS shows the core in reset and counter reads return
-       zero with no wait state.
-     - ``ahb_hreadyout`` high and ``ahb_hrdata`` zero from the first edge
-       that samples ``hresetn`` low. The address phase sampled at edge H is
-       taken.
+     - Not reset. STATUS bit 0 is set from 2 to 3 ``hclk`` cycles after edge
+       A + 3 until the core has its settings, and counter reads in that time
+       return zero with no wait state.
+     - Registers at their reset values, ``ahb_hreadyout`` high and
+       ``ahb_hrdata`` zero from the first edge that samples ``hresetn`` low.
+       The address phase sampled at edge H is taken.
 
 A core reset alone leaves the registers as they are. After it the core asks
 for a reload and opens intake once the settings have arrived, with the
-registers' values. A fabric reset alone leaves the core running on its old
-settings until the ``hclk`` side, which sends its reset values as soon as
-``hresetn`` ends, has delivered them. The core then behaves as after any
-disable. Counters are not touched by ``hresetn``.
+registers' values. The core can take a send from edge R + 3, and in the unit
+test intake opened 3 to 24 ``clk`` cycles after R. If the core is reset again
+while that reload is in flight, the reload can serve the new reset. Intake
+then opens with the settings it carried, and a write made after it started
+follows in one more send.
+
+A fabric reset alone leaves the core running on its old settings until the
+``hclk`` side has delivered its reset values. Their send starts two ``hclk``
+cycles after H. A send in flight when ``hresetn`` is asserted is either taken
+by the core with the values it carried or lost. The core then behaves as
+after any disable. Counters are not touched by ``hresetn``.
 
 
 Throughput

@@ -15,8 +15,8 @@ The block is hardened as one flat ASAP7 macro, ``todorokite_trs``, at
 1.10 GHz. Its targets are the specification's limits, which come from the
 partition hand-off sheet and are kept in ``signoff/todorokite_trs.limits.toml``.
 Ports, bus layouts, the register map and the outcome of every collision that
-can be seen at the ports are given in the interface specification
-(``doc/interface.rst``).
+can be seen at the ports are given in the todorokite-trs interface
+specification.
 
 
 Clocks and modes
@@ -117,43 +117,52 @@ registers load, for a beat captured at edge *i*.
      - ``hit_*`` captured in the port register.
    * - G1
      - *i* + 1
-     - Beat taken from the port register, warp state updated. t and the
-       spread angle rounded to BF16, reciprocal ROM read, cone product
-       started.
-   * - G2, G3
-     - *i* + 2, *i* + 3
-     - Cone product finished, FP32 add of the cone width, width at the hit
-       rounded to BF16.
-   * - G4, G5
-     - *i* + 4, *i* + 5
-     - Product with the BF16 texel scale, then with the reciprocal. As the
-       lanes enter G6 the packer compares their handles with the open bins
-       and registers the match.
+     - Beat taken from the port register, warp state updated. Cone product
+       t × spread with the BF16 rounding of both operands folded into the
+       multiplier, texel scale rounded to BF16, reciprocal ROM read. The
+       exponent order of the product against the cone width is worked out
+       for each possible carry of the product.
+   * - G2
+     - *i* + 2
+     - Product selected by its carry and aligned with the cone width.
+       Scale × reciprocal formed exactly.
+   * - G3
+     - *i* + 3
+     - FP32 add of the cone width and leading-zero count.
+   * - G4
+     - *i* + 4
+     - Sum normalized and rounded to FP32, then to BF16 (the width at the
+       hit).
+   * - G5
+     - *i* + 5
+     - Width × (scale × reciprocal). As the lanes enter G6 the packer
+       compares their handles with the bins and registers the match.
    * - G6
      - *i* + 6
-     - Rounding to FP16.
+     - Special cases classified, rounding to FP16.
    * - P
      - *i* + 7
      - Each lane written into a free staging entry and appended to a bin.
    * - Q
      - a cycle after the bin closes, or later
      - Bin issued. Four one-hot read selects and the tag registered, the
-       bin's entries returned to the free list.
+       tag marked outstanding, the bin's entries returned to the free list.
    * - M
      - Q + 1
-     - Read trees load the message output queue, lane-origin row written at
-       the tag.
+     - Read trees load the message output queue. The lane-origin row is
+       registered and written at the tag one edge later.
 
 Intake
 ------
 
 The port register holds up to two beats, and ``hit_ready`` is a flop that
-is high while it has room. The oldest beat is taken into G1 only when the
-stall is low, intake is open and the warp slot of every valid lane in the
-beat is open. Intake is open when the enable is set, the core has received
-its settings since its reset, and the core is out of reset. A beat that cannot
-be taken waits at the head of the port register and holds back the beats
-behind it.
+is high while it has room. It looks at nothing else, so up to two beats are
+captured while intake is closed. The oldest beat is taken into G1 only when
+the stall is low, intake is open and the warp slot of every valid lane in the
+beat is open. Intake is open when the enable is set and the core has taken
+its reload since its reset (see Settings, counters and crossings). A beat
+that cannot be taken waits at the head of the port register and holds back
+the beats behind it.
 
 The warp state is updated at the take, never at capture. A captured beat for
 a closed warp slot therefore does not touch that slot's pending count, so the
@@ -164,17 +173,25 @@ Gradient lanes and the stall
 ----------------------------
 
 The two lanes run in lockstep. The whole pipeline and the take from the port
-register stall together on one registered stall, applied through the
-per-stage clock gates. The stall is raised one cycle ahead when fewer than two
-staging entries will be free at P. The packer's registered handle match is
-kept off these clock gates and is updated with every bin change in each
-stalled cycle, so a lane that waits in front of P never joins a bin that
-closed while it waited.
+register stall together on one registered stall. The stall is high in a
+cycle that starts with fewer than two free staging entries. It is computed at
+the previous edge from the free count, less the lanes written at P, plus the
+entries freed by that edge's issue. A stage's clock gate is enabled only when
+the pipeline advances and the stage's input is valid, and the valid bits run
+on the free clock with a synchronous reset.
+
+The packer's handle match is registered at the edge that moves the lanes into
+G6, against the bins as they stand after that edge. A bin that opens at that
+same edge is compared lane to lane. The match bits hold during a stall. No
+bin can open without a lane at P, so a close is the only bin change that a
+waiting lane can miss, and at P a match counts only for a bin that is still
+open and has neither aged out nor been flushed. A lane that waits in front of
+P therefore never joins a bin that closed while it waited.
 
 Staging file
 ------------
 
-The staging file holds ``STAGE_ENTRIES`` entries (16 planned, 12 to 20
+The staging file holds ``STAGE_ENTRIES`` entries (16 built, 12 to 20
 allowed) of 88 bits, in flops behind one clock gate per entry.
 
 .. list-table::
@@ -200,12 +217,12 @@ allowed) of 88 bits, in flops behind one clock gate per entry.
      - lane
      - Lane number within the warp
 
-Lane 0 writes through port 0 and lane 1 through port 1, each into an entry
-taken from the free list at P. An entry's clock gate is enabled only in a
-cycle where a write port names it. Read port *s* serves message slot *s*. Each
-read port is an AND-OR tree over all entries, driven by a one-hot select that
-Q registers (all zero for an empty slot). The two write ports never name one
-entry in the same cycle, and an assertion checks it.
+Lane 0 writes through port 0 into the lowest free entry and lane 1 through
+port 1 into the highest, both at the P edge. An entry's clock gate is enabled
+only in a cycle where a write port names it. Read port *s* serves message
+slot *s*. Each read port is an AND-OR tree over all entries, driven by a
+one-hot select that Q registers (all zero for an empty slot). The two write
+ports never name one entry in the same cycle, and an assertion checks it.
 
 Packer rules
 ------------
@@ -216,42 +233,51 @@ lane always takes slot (lane number mod 4). The bin's age is the number of
 cycles since the cycle in which it opened, counted in every cycle, stalled or
 not. In each cycle the packer applies these steps in order.
 
-1. Closes at the start of the cycle, oldest bin first. Every open bin whose
-   age is at least max(1, age limit) closes. Every open bin closes while the
-   enable is low (flush). The early close below can close the oldest bin.
-   A bin closed in this step is a miss for the lanes of this cycle.
-2. Lane 0, then lane 1, so that lane 1 sees lane 0's update.
+1. Closes at the start of the cycle. Every open bin whose age is at least
+   max(1, age limit) closes. The age compare is registered, so it uses the
+   limit of the previous cycle, and a new age limit applies one cycle after
+   the core takes it. Every open bin closes while the enable is low (flush).
+   The early close below can close the oldest bin. A bin closed in this step
+   is a miss for the lanes of this cycle.
+2. Lane 0, then lane 1, so that lane 1 sees lane 0's update. A lane 1 with
+   lane 0's handle goes to lane 0's bin.
 
    a. If an open bin has the lane's handle and the lane's slot is free, the
       lane is appended.
    b. If an open bin has the lane's handle and the slot is taken, that bin
-      closes (conflict) and a new bin opens for the handle with this lane.
-   c. If no open bin has the handle, a new bin opens with this lane. With four
-      bins open, the oldest closes first (eviction) and its place is reused.
+      closes (conflict) and opens again for the handle with this lane.
+   c. If no open bin has the handle, the lowest free bin opens with this
+      lane. With four bins open, the oldest closes first (eviction) and opens
+      again for the lane.
    d. A bin whose four slots are full closes at once, so the next lane with
       that handle misses.
 
 3. Bins are ordered by the cycle in which they opened. Within one cycle,
    lane 0's bin is older than lane 1's.
 
-The early close keeps a small staging file moving. At the start of a cycle,
-when fewer than two entries are free, no closed bin is waiting for issue and no
-entries are about to be freed, the oldest open bin closes. Take 12 entries and
-a warp whose lanes 0 to 2 use handle A, 3 to 5 use B, 6 to 8 use C and 9 to
-11 use D. The slots do not clash, so after six beats four bins hold three
-lanes each and every entry is in use. Without the early close no lane could
-reach P until a bin aged out, although the message port is idle. With it,
-bin A closes, issues and frees three entries, and intake goes on. With 16
-entries this close never fires while the message port is open.
+The early close keeps a small staging file moving. At the start of a cycle in
+which the stall is high and no entry is in a closed bin, the oldest open bin
+closes. The condition is registered a cycle ahead, and the close happens only
+in stalled cycles, when no lane is at P. Take 12 entries and a warp whose
+lanes 0 to 2 use handle A, 3 to 5 use B, 6 to 8 use C and 9 to 11 use D.
+The slots do not clash, so after six beats four bins hold three lanes each
+and every entry is in use. Without the early close no lane could reach P
+until a bin aged out, although the message port is idle. With it, bin A
+closes, issues and frees three entries, and intake goes on, though at about
+half the lane rate (see Sizes and margins). With 16 entries the open bins
+hold at most 12 lanes, because a full bin closes at once, so a stall always
+finds entries in a closed bin and the early close never fires.
 
 A closed bin waits in the closed-bin queue, which is ``STAGE_ENTRIES`` deep
-and so can never overflow. Bins issue in the order in which they closed, and
-among bins closed in one cycle the order is free. The head issues when the
-message output queue has room for it (counting messages already in Q and M),
-a tag is free, and fewer messages are outstanding than the outstanding limit.
-The limit takes values 0 to 255. Values above 128 act as 128, and 0 stops
-issue. Tags are taken lowest free first. A message is outstanding from its
-issue until its return passes the tag check.
+and so can never overflow. Every close takes the next sequence number, and
+bins issue in sequence order. Closes made in one cycle are numbered in this
+order: the start-of-cycle closes (age, flush and early) by bin number, then
+lane 0's close, then lane 1's. Up to five bins can close in one cycle. The
+head issues when it closed in an earlier cycle, the message output queue has
+room for it (counting messages already in Q and M), a tag is free, and fewer
+messages are outstanding than min(limit, 128). The limit takes values 0 to
+255, and 0 stops issue. Tags are taken lowest free first. A message is
+outstanding from the Q edge until its return passes the tag check.
 
 At Q the issue registers the four read selects and returns the bin's entries
 to the free list at the same edge. This is safe because the read at M cannot
@@ -261,10 +287,14 @@ the earliest, when the read trees have already delivered the old contents.
 Message output
 --------------
 
-At M the four read trees load one entry of the message output queue, and the
-lane-origin row {valid, lane, warp} of each slot is written at the message's
-tag. The queue holds at least three messages, and ``msg_*`` leave from its
-head, which is a register. ``msg_ready`` feeds only the queue's pop logic.
+At M the four read trees load one entry of the message output queue. The
+lane-origin row {valid, lane, warp} of each slot is registered at M and
+written at the message's tag one edge later. The queue holds
+``MSG_QUEUE_ENTRIES`` = 3 messages, and ``msg_*`` leave from its head, which
+is a register. ``msg_ready`` feeds only the queue's pop logic. The issue
+learns of a pop from a flop (``msg_pop``) in the cycle after the transfer and
+can reuse the place in that same cycle, so the queue still carries one
+message a cycle.
 
 
 Gradient
@@ -394,6 +424,17 @@ Take t = 10.0 (0x41200000), spread = 0x1419 (about 0.001), width = 0x211F
 A second case shows the table's clamp. With t = 2.0, spread = 0.5, width = 0,
 \|n·d\| = 1.0 and scale = 1.0, the result is 0x3BF8 (0.99609375).
 
+Order of operations in the lanes
+--------------------------------
+
+The lanes form scale × reciprocal in G2 and multiply the width by it in G5,
+which reorders steps 5 and 7. Every product is exact, so the bits
+are the same. The flush or overflow of p only decides between a NaN and a
+zero or infinity when r is zero or infinity, and for that case G2 passes the
+scale alone, so G6 sees the exact range. The FP32 add of step 3 can never
+leave the normal range (a cancellation leaves at least 2^−30), so G3 has no
+flush logic. The lanes match the model bit for bit on 4,000 vectors.
+
 Depth of the gradient lanes
 ---------------------------
 
@@ -427,9 +468,10 @@ return can always be taken.
    * - 0
      - ``ret_*`` captured in the port register (arrival).
    * - 1
-     - Tag checked against the outstanding vector. A tag that is not
-       outstanding is dropped and counted. Otherwise the tag is released and
-       the lane-origin table is read at ``ret_tag``.
+     - Tag checked against the outstanding vector in the cycle before this
+       edge. A tag that is not outstanding is dropped and counted. Otherwise
+       the tag's outstanding bit clears and the lane-origin table is read at
+       ``ret_tag``.
    * - 2
      - For each slot, {warp, lane group, valid} and the slot's 64 bits of
        RGBA registered next to its bank.
@@ -438,9 +480,11 @@ return can always be taken.
        with the write mask tied to all ones. Pending counts of the warps fall
        by one per lane written.
 
-Bank *s* holds lane 4g + *s* of each warp at row 8 × warp + g, which is why a
-lane takes slot (lane number mod 4). An RTL assertion checks on every return
-that its banks are written at most four edges after arrival.
+A repeated return in the cycle after the first finds its tag already free
+and is dropped. Bank *s* holds lane 4g + *s* of each warp at row
+8 × warp + g, which is why a lane takes slot (lane number mod 4). An RTL
+assertion checks on every return that its banks are written at most four
+edges after arrival.
 
 
 Drain
@@ -448,15 +492,19 @@ Drain
 
 A warp slot can drain when it is closed (``hit_eow`` taken on its last lane),
 no lane is pending and it is not already draining. The drain serves one warp
-at a time and picks among ready warps by round robin. It reads lane groups 0
-to 7 from all four banks at row {warp, group}, one group a cycle, and sends
-four lanes a beat with their mask. ``drn_last`` marks group 7. The slot
-reopens when group 7 has been read from the banks.
+at a time. In a cycle with no warp draining it picks the first drainable warp
+from its round-robin pointer, which then moves past that warp. In the
+following cycles it reads lane groups 0 to 7 from all four banks at row
+{warp, group}, one group a cycle, and sends four lanes a beat with their
+mask. ``drn_last`` marks group 7. There is one pick cycle between two warps.
+The slot reopens, with its mask cleared, at the edge that reads group 7 from
+the banks, and a beat for that slot can be taken in the next cycle.
 
-A bank read cannot be held, so a read is issued only against free space in
-the drain output queue, counting reads still in flight. The queue holds at
-least five beats. A lane that was not submitted is sent as zeros with its mask
-bit low, because its bank row may still hold an older warp's data.
+A bank read cannot be held, so a read is issued only while fewer than five
+beats are held (issued and not yet sent). The queue holds five beats, the
+head register and four more. A lane that was not submitted is sent as zeros
+with its mask bit low, because its bank row may still hold an older warp's
+data.
 
 
 Settings, counters and crossings
@@ -464,26 +512,52 @@ Settings, counters and crossings
 
 The settings (enable, age limit and outstanding limit) live in
 ``trs_ahb_regs`` on ``hclk``, and the core uses its own copy of them. They
-cross to ``clk`` through a four-phase request and acknowledge handshake with
-two-flop synchronizers. The data registers of the crossing have no reset and
-load only when a new send starts, which is only once request and acknowledge
-are both low. Their data is therefore stable whenever the other side samples
-it, even if one side is reset in the middle of a send. Every send carries all
-three settings. A send starts in three cases:
+cross to ``clk`` through a four-phase request and acknowledge handshake. The
+``hclk`` side loads its hold registers and raises the request only when the
+request and the synchronized acknowledge are both low. The hold registers have
+no reset and load only when a send starts, so their data is stable whenever
+the core samples it. The core takes a send at the rising edge of its
+synchronized request, and its acknowledge is a flop copy of that request with
+no reset. A core reset therefore only stops the capture and never breaks the
+handshake, and a send that arrives while the core is in reset is acknowledged
+and dropped. ``hresetn`` clears the request. No send starts in the first two
+``hclk`` cycles after ``hresetn``, because the acknowledge of a withdrawn send
+can still be on its way through the synchronizer and would be taken for the
+next one.
+
+Every send carries all three settings. A send starts in three cases:
 
 - after an AHB write to CTRL, AGE or OUTLIM,
-- as soon as ``hresetn`` ends,
-- when the core asks for a reload after its own reset.
+- two ``hclk`` cycles after ``hresetn`` ends,
+- while the core's reload request is set.
 
 A cause that arrives while a send is in flight leads to one more send after
 it, loaded from the registers as they then stand. The core therefore always
-ends with the registers' latest values.
+ends with the registers' latest values. With the crossing idle, the send of a
+write starts in the cycle after the write's data phase, and the core takes it
+two or three ``clk`` edges after the request rises. In the unit test a write
+reached the core 4.3 to 16.8 ns after it was made.
 
-A counter read on AHB requests a snapshot from the ``clk`` side and holds
-``ahb_hreadyout`` low until it returns. The snapshot registers follow the same
-rule as the settings data. The core's reset state is synchronized into
-``hclk``, and while it shows the core in reset a counter read completes at
-once with zero data. No other signal crosses between the domains.
+A core reset sets the reload request, which is synchronized into ``hclk`` and
+read as STATUS bit 0. Every send carries a reload mark, the synchronized
+request as it stood when the send started. The core clears the request when
+it takes a marked send, and intake stays closed while the request is set, so
+intake opens only on a send that the ``hclk`` side started while it saw a
+reload request.
+
+A counter read on AHB requests a snapshot from the ``clk`` side through a
+second handshake of the same kind and holds ``ahb_hreadyout`` low until it
+returns. The snapshot register has no reset and loads only at a new request.
+While STATUS bit 0 is set, a counter read completes at once with zero data. A
+counter read that is already waiting when the core resets completes through
+the handshake with its snapshot, which holds either the value before the
+reset or zero. The counters are updated one ``clk`` cycle after their events,
+because the events are registered ahead of the adders.
+
+Five signals cross between the domains, each through ``trs_sync``: the
+settings request and acknowledge, the reload request, and the counter request
+and acknowledge. Apart from these only the held settings and the snapshot
+cross, and they are stable whenever they are sampled.
 
 Disabling the stager closes intake after the current beat and flushes the
 open bins. Lanes already in the gradient lanes still reach P and are issued.
@@ -557,18 +631,25 @@ copy of the settings is dropped. ``rst_n`` also resets the ray-traversal unit,
 the texture unit and the register file, so no return for an old tag arrives
 afterwards. A stray one would be dropped by the tag check anyway.
 
-Let R be the first ``clk`` edge that samples ``rst_n`` high. The core's flops
-leave reset at edge R + 3. ``hit_ready`` is high after that edge, so the first
-hit is accepted at edge R + 4. The port register can hold two beats, but none
-is taken into G1 until the core has asked for a reload and received the
-settings. A return is captured from edge R + 3 on, and until a message has
-issued it is a stray. ``msg_valid`` and ``drn_valid`` stay low until traffic
-has passed the intake.
+Let R be the first ``clk`` edge that samples ``rst_n`` high. The core's
+reset falls after edge R + 2, and its flops run from edge R + 3. ``hit_ready``
+is high after that edge, so the first hit is accepted at edge R + 4. The port
+register can hold two beats, but none is taken into G1 until the core has
+taken its reload. The core can take a send from edge R + 3, and in the unit
+test intake opened 3 to 24 ``clk`` cycles after R. A return is captured from
+edge R + 3 on, and until a message has issued it is a stray. ``msg_valid``
+and ``drn_valid`` stay low until traffic has passed the intake.
 
 A core reset does not touch the ``hclk`` side. The registers keep their
-values, AHB transfers go on, STATUS shows the core in reset, and counter reads
-complete at once with zero data. A write made during the core reset is sent
-once the core is out of reset.
+values and AHB transfers go on. STATUS bit 0 sets 2 to 3 ``hclk`` cycles
+after the core enters reset and stays set until the core has taken its
+reload, and counter reads in that time complete at once with zero data. A
+write made during the core reset is sent once the core is out of reset.
+
+If the core is reset again while the reload for an earlier reset is in
+flight, that reload can serve the new reset. Intake then opens with the
+settings it carried, and a write made after it started follows in one more
+send.
 
 Fabric reset
 ------------
@@ -580,11 +661,13 @@ and drop the first transfer. From the first ``hclk`` edge that samples
 AHB transfer in progress is abandoned. Let H be the first ``hclk`` edge that
 samples ``hresetn`` high. An address phase sampled at edge H is taken.
 
-The core keeps running on its old settings throughout. As soon as
-``hresetn`` ends the ``hclk`` side sends its reset settings (enable 0, age
-limit 16, outstanding limit 128). When they arrive the core closes intake and
-flushes its open bins, as for any disable, and every lane already taken is
-still issued, returned and drained. A send that was in flight when ``hresetn``
+The first edge that samples ``hresetn`` low also returns the registers to
+their reset values and clears the settings request. The core keeps running on
+its old settings throughout. Two ``hclk`` cycles after H the ``hclk`` side
+starts the send of its reset settings (enable 0, age limit 16, outstanding
+limit 128). When they arrive the core closes intake and flushes its open
+bins, as for any disable, and every lane already taken is still issued,
+returned and drained. A send that was in flight when ``hresetn``
 was asserted either completes with the values it carried or is lost. In both
 cases the reset settings follow. Counters are on ``clk`` and keep counting.
 
@@ -680,38 +763,61 @@ Staging entries
 ---------------
 
 The entry count must carry two lanes a cycle (design review DR-1). A lane takes
-its entry at P and gives it back when Q registers the read selects. Take a warp
-of one handle in lane order. Lanes 0 and 1 are written at edge *p*, lanes 2 and
-3 fill the bin at *p* + 1, Q frees all four at *p* + 2, and the registered
-stall sees the free entries about one cycle later. An entry is therefore out of
-use for about four cycles, and two lanes a cycle need about 2 × 4 = 8 entries.
-Any size from 12 to 20 carries the full lane rate, and the rest of the file
-only holds bins that wait for partners when many handles are live. The entry
-count sets packing density, not the lane rate. We set ``STAGE_ENTRIES`` at the
-first synthesis, within 12 to 20, to come nearest the 50,000 placed cells that
-the partition hand-off sheet estimates, and the design is never padded to reach
-a size.
+its entry at P and gives it back when Q registers the read selects, and the
+stall of the next cycle already counts it free. Take a warp of one handle in
+lane order. Lanes 0 and 1 are written at edge *p*, lanes 2 and 3 fill the bin
+at *p* + 1, and Q frees all four at *p* + 2, so a lane at P in the next cycle
+can write one of them at *p* + 3. At most four entries are then in use at the
+start of a cycle, and with the two that the stall keeps free, six entries
+carry this warp at the full rate.
+
+The rest of the file holds bins that wait for partners when many handles are
+live, and there the entry count sets the lane rate as well as the packing
+density. With 12 or 13 entries, traffic with four live handles often holds
+every entry in open bins, and only the early close frees them, in stalled
+cycles. On four-handle traffic 48 warps took these cycle counts in
+simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``STAGE_ENTRIES``
+     - Cycles for 48 warps
+   * - 12
+     - 1,771
+   * - 13
+     - 1,531
+   * - 16
+     - about 820
+   * - 20
+     - about 820
+
+We build 16 entries, the smallest size measured at the full rate, and the
+design is never padded to reach a size.
 
 Message output queue
 --------------------
 
 Issue counts free queue entries including messages already in Q and M, so no
 message reaches M without a place to go (DR-2). A message that leaves at edge
-*t* frees its entry, issue sees it in the next cycle and registers Q at
-*t* + 1, M loads the queue at *t* + 2, and that message can leave at *t* + 3.
-The loop is three cycles long, so one message a cycle needs at least three
-entries.
+*t* frees its entry, ``msg_pop`` reports it in the next cycle, issue uses it
+at once and registers Q at *t* + 1, M loads the queue at *t* + 2, and that
+message can leave at *t* + 3. The loop is three cycles long, so one message a
+cycle needs at least three entries.
 
 Drain output queue
 ------------------
 
 Reads are issued only against free queue space, counting reads in flight
-(DR-5). A beat that leaves at edge *t* frees space, a read is issued at
-*t* + 1, the bank data passes two stages at *t* + 2 and *t* + 3, the queue
-loads at *t* + 4, and the beat can leave at *t* + 5. The loop is five cycles,
-so one beat a cycle needs at least five beats of queue. A warp then drains in
-eight consecutive beats while ``drn_ready`` is high. A two-beat queue would
-give two beats every five cycles, 20 cycles a warp against 16 for intake.
+(DR-5). A read issued in cycle *n* is at the bank outputs after edge *n* + 1,
+in stage 1 after *n* + 2 and in stage 2 (where masked lanes are zeroed) after
+*n* + 3, and the head register loads it at *n* + 4. It can leave at the end of
+cycle *n* + 4, and its place is free for a new read in cycle *n* + 5. The loop
+is five cycles, so one beat a cycle needs five beats of queue. A warp then
+drains in eight consecutive beats while ``drn_ready`` is high, and the next
+warp follows after one pick cycle. A two-beat queue would give two beats every
+five cycles, 20 cycles a warp against 16 for intake.
 
 Gradient stages
 ---------------
@@ -744,7 +850,9 @@ and 27 ps setup uncertainty, and we budget the 5% derate as 5% of the period
 
 Five stages leave almost nothing for wire (DR-9), so repair would spread SLVT
 through both lanes. Six stages leave room for wire and for the operands that
-arrive from the west edge, and keep the lanes in LVT.
+arrive from the west edge, and keep the lanes in LVT. Unit synthesis of one
+lane at the slow corner in LVT with ideal wires gives 4,564 cells and 903
+flops, with at least 84 ps of slack in every stage.
 
 Return bound
 ------------
@@ -755,10 +863,10 @@ and about 65 um of wire to the farthest bank (about 330 ps). The spare edge is
 kept for a repeater stage if the floorplan needs one.
 
 A message's lane-origin row must be written at least two edges before its
-return can be read. The row is written at the edge that loads the message
-queue, the message can leave one edge later, its return can be captured one
-edge after that at the earliest and is read at the next edge. The write
-therefore leads the read by three edges, one more than needed.
+return can be read. The row is registered at the edge that loads the message
+queue and written one edge later, which is also the earliest edge at which the
+message can leave. Its return can be captured one edge after that and is read
+at the next edge. The write therefore leads the read by the two edges needed.
 
 SRAM power
 ----------
