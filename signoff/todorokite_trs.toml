@@ -28,3 +28,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the flow after synthesis"
+
+# Both resets are released synchronously and timed as inputs of their own clocks
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+# Scan shift: every port has the tester's budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

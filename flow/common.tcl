@@ -1,0 +1,31 @@
+# Views and settings shared by the OpenROAD stages
+set_thread_count $::env(NUM_THREADS)
+set top $::env(TOP)
+set build $::env(BUILD)
+
+# Two corners: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold. Cell Liberty is read first,
+# so that the session's units are its ps and fF.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+
+# Wire parasitics for the estimates. The clock trunks run on M5, whose resistance is well under the
+# platform's clock figure. M8 and M9 get the extraction rules' resistance, which the platform leaves out.
+proc set_flow_rc {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+proc write_metric {name value} {
+  set file [open $::env(STAGE_DIR)/metrics.txt a]
+  puts $file "$name $value"
+  close $file
+}
