@@ -3,7 +3,7 @@
 // handle into four-slot sampler messages at the east edge. Sampler returns are scattered into four context
 // banks through the lane-origin table, and a warp with nothing pending drains back to the west edge.
 module todorokite_trs #(
-  parameter int STAGE_ENTRIES = 16
+  parameter int STAGE_ENTRIES = 20
 ) (
   input  logic         clk,
   input  logic         hclk,
@@ -55,8 +55,8 @@ module todorokite_trs #(
 
   // Scan, stitched in the flow
   input  logic         scan_en,
-  input  logic [16:0]  scan_in,
-  output logic [16:0]  scan_out
+  input  logic [20:0]  scan_in,
+  output logic [20:0]  scan_out
 );
 
   localparam int ENTRY_INDEX_BITS = $clog2(STAGE_ENTRIES);

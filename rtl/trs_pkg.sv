@@ -37,7 +37,7 @@ package trs_pkg;
   // Lane-origin row: slot s in bits [9*s +: 9] as {valid, lane, warp}
   localparam int ORIGIN_BITS  = 9;
 
-  // Scan chains: sixteen on clk, one on hclk
-  localparam int SCAN_CHAINS  = 17;
+  // Scan chains: twenty on clk, one on hclk
+  localparam int SCAN_CHAINS  = 21;
 
 endpackage
