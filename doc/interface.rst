@@ -260,13 +260,13 @@ from flops, and ``msg_ready`` and ``drn_ready`` go straight to flops.
      - Scan shift enable, low in functional mode
      - shift mode
    * - ``scan_in``
-     - 17
+     - 21
      - in
      -
-     - Chain inputs, chains 0 to 15 on ``clk``, chain 16 on ``hclk``
+     - Chain inputs, chains 0 to 19 on ``clk``, chain 20 on ``hclk``
      - shift mode
    * - ``scan_out``
-     - 17
+     - 21
      - out
      -
      - Chain outputs, as ``scan_in``
