@@ -252,9 +252,18 @@ module trs_drain
     end
   end
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Queue bounds
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       assert (held <= HELD_BITS'(QUEUE_BEATS))
         else $error("trs_drain: %0d beats held against a queue of %0d", held, QUEUE_BEATS);
       assert (!stage2_valid || store_count < HELD_BITS'(STORE_BEATS) || head_fill)

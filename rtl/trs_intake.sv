@@ -69,8 +69,17 @@ module trs_intake (
       beat[1] <= {hit_eow, hit_lane_vld, hit_data};
   end
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(push && held[1]));
       assert (held[0] || !held[1]);
     end

@@ -111,8 +111,17 @@ module trs_msg_out #(
     end
   end
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking)
       assert (!(issue_valid && !pop && count == COUNT_BITS'(MSG_QUEUE_ENTRIES)));
   end
 

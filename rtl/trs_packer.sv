@@ -174,8 +174,17 @@ module trs_packer #(
 
   assign ev_msg = issue_valid;
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(credit == CREDIT_BITS'(MSG_QUEUE_ENTRIES) && msg_pop && !issue_go));
       assert (!(credit == '0 && issue_go && !msg_pop));
     end

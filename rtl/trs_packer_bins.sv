@@ -305,8 +305,17 @@ module trs_packer_bins (
       check_hit1[b] = available1[b] && (lane0_bin[b] ? lane0_handle : bin_handle[b]) == lane1_handle;
   end
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       for (int b = 0; b < BINS; b++) begin
         for (int a = 0; a < b; a++)
           assert (!(bin_open[a] && bin_open[b] && bin_handle[a] == bin_handle[b]));

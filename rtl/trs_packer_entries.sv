@@ -246,8 +246,17 @@ module trs_packer_entries #(
     check_waiting = tail - head;
   end
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (((alloc0 | alloc1) & ~entry_free) == '0);
       assert ((alloc0 & alloc1) == '0);
       assert ((entry_free & entry_open) == '0 && (entry_free & entry_closed) == '0 && (entry_open & entry_closed) == '0);

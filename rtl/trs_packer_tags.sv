@@ -81,8 +81,17 @@ module trs_packer_tags (
       check_count = check_count + 8'(outstanding[t]);
   end
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!tag_release || outstanding[tag_release_id]);
       assert (!issue_go || pick != '0);
       assert (check_count == outstanding_count);

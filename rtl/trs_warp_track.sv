@@ -145,9 +145,18 @@ module trs_warp_track
   assign warp_mask6 = mask[6];
   assign warp_mask7 = mask[7];
 
+  // Checks start once the unit has seen its reset, since the reset tree takes three edges to arrive
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Slot protocol
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       for (int w = 0; w < WARPS; w++) begin
         assert (pending[w] + (take ? entering[w] : '0) >= removed[w])
           else $error("trs_warp_track: warp %0d has more lanes returned than pending", w);
