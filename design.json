@@ -61,6 +61,13 @@
   "bench": {
     "top": "todorokite_trs_tb",
     "files": [
+      "tb/trs_tb_pkg.sv",
+      "tb/trs_hit_driver.sv",
+      "tb/trs_sampler_model.sv",
+      "tb/trs_drain_sink.sv",
+      "tb/trs_ahb_master.sv",
+      "tb/trs_scoreboard.sv",
+      "tb/trs_port_checker.sv",
       "tb/todorokite_trs_tb.sv"
     ],
     "inc": [],
@@ -70,7 +77,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=handles",
+      "+test=age_flush",
+      "+test=stall_age",
+      "+test=slot_reuse",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=stray_return",
+      "+test=registers",
+      "+test=gradient",
+      "+test=mixed +seed=7"
     ]
   },
   "spec": "doc/spec.rst",
