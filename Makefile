@@ -55,6 +55,7 @@ TIEHI_CELL := TIEHIx1_ASAP7_75t_$(PT) H
 TIELO_CELL := TIELOx1_ASAP7_75t_$(PT) L
 BUFFER_CELL := BUFx2_ASAP7_75t_$(PT) A Y
 DRIVER_CELL := BUFx2_ASAP7_75t_L
+PORT_BUFFER_CELL := BUFx4_ASAP7_75t_$(PT)
 TAP_CELL := TAPCELL_ASAP7_75t_$(PT)
 
 # Floorplan
@@ -79,7 +80,7 @@ MAX_SIGNAL_LAYER := M7
 export TOP BUILD NUM_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS
 export SLOW_LIBS FAST_LIBS SDC_FUNC SDC_SHIFT UTILIZATION ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO
 export UTILIZATION_MIN UTILIZATION_MAX SCAN_CHAIN_MAX SIGNAL_LAYERS CLOCK_LAYERS MAX_SIGNAL_LAYER TAP_CELL DRIVER_CELL CLOCK_PERIOD_PS PLACE_DENSITY
-export TIEHI_CELL TIELO_CELL BUFFER_CELL
+export TIEHI_CELL TIELO_CELL BUFFER_CELL PORT_BUFFER_CELL
 
 # A stage runs again when the digest of its inputs changes, whatever their dates.
 define stamp
@@ -90,7 +91,7 @@ endef
 
 SYNTH_SETTINGS := $(VT_LIST) $(DONT_USE) $(CLOCK_PERIOD_PS) STAGE_ENTRIES=$(STAGE_ENTRIES)
 FLOORPLAN_SETTINGS := $(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(SIGNAL_LAYERS)
-PLACE_SETTINGS := $(PLACE_DENSITY) $(VT_LIST) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+PLACE_SETTINGS := $(PLACE_DENSITY) $(VT_LIST) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PORT_BUFFER_CELL)
 
 # Unpacked Liberty
 $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -187,3 +188,9 @@ ci-flow: $(BUILD)/ci_flow/$(TOP).odb
 	@grep -E '^(PASS|FAIL)' $(BUILD)/ci_flow/ci_flow.log
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(BUILD)/ci_flow/ci_flow.log; then echo "FAIL an SDC name matches nothing"; exit 1; fi
 	@echo "PASS every SDC name matches an object"
+
+# The test command of the README: model, documents, unit benches, sign-off bench and mutants,
+# the flow through global placement and its constraint and floorplan checks
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh

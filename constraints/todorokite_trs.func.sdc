@@ -24,8 +24,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
-# Scan is off in functional mode: the scan flops take D and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -76,6 +74,13 @@ set_input_delay {*}$core -max 455 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# Scan enable (south)
+# Scan is off in functional mode: the scan flops take D and the clock gates follow their enables. The
+# delay applies where the flow leaves the enable free to build its tree and repair the shift paths.
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$core -max 455 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan ports (south)
 # Chains 0 to 19 are on clk and chain 20 on hclk. The tester owns these pins, so half a period is left outside.

@@ -1,7 +1,7 @@
 # CI: global placement on the power grid's database, then the checks that gate a landing
 source flow/common.tcl
 read_db $build/pdn/$top.odb
-read_sdc $::env(SDC_FUNC)
+read_flow_sdc
 set_flow_rc
 set failures 0
 

@@ -29,3 +29,10 @@ proc write_metric {name value} {
   puts $file "$name $value"
   close $file
 }
+
+# Functional constraints with scan_en free. Sign-off holds it at 0 in this mode, but the flow times it
+# like any core input, so that repair buffers its net to every flop and fixes hold on the shift paths.
+proc read_flow_sdc {} {
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+}

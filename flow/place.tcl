@@ -1,7 +1,7 @@
 # Placement and repair at both corners
 source flow/common.tcl
 read_db $build/pdn/$top.odb
-read_sdc $::env(SDC_FUNC)
+read_flow_sdc
 set_flow_rc
 
 # Cells for repair. The platform bars the weakest sizes, but its hold-buffer cells (HB*) are
@@ -17,6 +17,13 @@ write_db $::env(STAGE_DIR)/global.odb
 # Tie cells beside their loads
 repair_tie_fanout -separation 0.5 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
 repair_tie_fanout -separation 0.5 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
+
+# Port buffers
+# Every switching port gets a buffer of its own. buffer_ports leaves out inputs held by case
+# analysis, so scan_en, which reaches every flop, gets its buffer by hand and its tree from repair_design.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+insert_buffer -net scan_en -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name scan_en_port_buffer \
+  -net_name scan_en_port
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement

@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, at 909 ps and four threads. Slack is in ps at the
+slow corner (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and
+routing exist. Area is standard-cell area without taps. A record of each run that decided something is
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 9 9 9 10 7 11 13
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - P1
+     - ``27c55ec`` (flow as in ``28142b1``)
+     - placement
+     - +0.5
+     - 0
+     - -0.1
+     - not routed
+     - not routed
+     - 6,898.8
+     - `P1 and P2: staging entries <p1-p2-staging-entries.rst>`_
+   * - P2
+     - ``a914e87``
+     - placement
+     - +0.8
+     - 0
+     - 0.0
+     - not routed
+     - not routed
+     - 7,405.3
+     - `P1 and P2: staging entries <p1-p2-staging-entries.rst>`_

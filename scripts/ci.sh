@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# CI steps, each run to the end so that every failure shows in one pass
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+threads=${NUM_THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+# Model and documents
+step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
+step documents bash -c 'for file in doc/*.rst; do python3 -m docutils --halt=2 --report=2 "$file" /dev/null || exit 1; done'
+
+# Unit testbenches
+for unit in grad_lane forward return control; do
+  step "unit $unit" env BUILD_DIR="$build/unit/$unit" bash "tests/unit/run_$unit.sh"
+done
+
+# Sign-off tool: lock, design description, testbench and mutants
+step "signoff bench" signoff run signoff/todorokite_trs.toml --only lock,design,bench,mutants \
+  -j "$threads" --out "$build/signoff/ci"
+
+# Flow through global placement, then constraints, taps and floorplan targets on that database
+step "flow to global placement" make BUILD="$build" NUM_THREADS="$threads" ci-flow
+step "signoff early" signoff run signoff/todorokite_trs.toml --early "$build/ci_flow/todorokite_trs.odb" \
+  -j "$threads" --out "$build/signoff/ci.early"
+step "floorplan targets" env STAGE_DIR="$build/ci_flow" openroad -python -exit scripts/check_floorplan.py \
+  "$build/ci_flow/todorokite_trs.odb"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
