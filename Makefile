@@ -194,3 +194,5 @@ ci-flow: $(BUILD)/ci_flow/$(TOP).odb
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
+
+include flow/checks.mk
