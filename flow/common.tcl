@@ -35,4 +35,8 @@ proc write_metric {name value} {
 proc read_flow_sdc {} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
+
+  # scan_en changes only between modes, so its setup to every flop is a shift-mode path at 5 ns, which
+  # sign-off times in that mode. The flow repairs its net for slew and the shift paths for hold only.
+  set_false_path -setup -from [get_ports scan_en]
 }
