@@ -195,4 +195,5 @@ ci-flow: $(BUILD)/ci_flow/$(TOP).odb
 ci:
 	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
 
+include flow/backend.mk
 include flow/checks.mk

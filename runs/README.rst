@@ -41,3 +41,23 @@ beside this table.
      - not routed
      - 7,405.3
      - `P1 and P2: staging entries <p1-p2-staging-entries.rst>`_
+   * - P3
+     - ``efcd083``
+     - placement
+     - -194.1
+     - -760,637
+     - -1.3
+     - not routed
+     - not routed
+     - 7,627.5
+     - `P3: scan enable timed as a core input <p3-scan-enable.rst>`_
+   * - P4
+     - ``859d8ba``
+     - placement
+     - +1.0
+     - 0
+     - -0.3
+     - not routed
+     - not routed
+     - 7,611.3
+     - `P4: first placement at the planned size <p4-placement.rst>`_
