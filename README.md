@@ -35,7 +35,7 @@ Figures come from the run named, at the commit named. Runs are listed in [runs/R
 | Staging-file clock gates | one per entry | 20 entries, 1,760 flops, 20 gates (own check) | placement after `efcd083` |
 | Placed standard cells | about 50,000 | 49,089 (2,804 taps apart) | P4, `859d8ba` |
 | Testbench, coverage | 12 runs pass; 90% lines and branches | pass; coverage pass | sign-off bench, `d939938` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (miss), 17 of 20 | sign-off mutants, `d939938` |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (miss, listed in `signoff/pending`), 17 of 20 | sign-off mutants, `d939938` |
 
 ## Closed and open
 
