@@ -17,6 +17,7 @@ module todorokite_trs_tb;
   // Resets change this long after their clock edge, so they are deasserted synchronously without a race
   localparam time DRIVE_DELAY = 100ps;
   localparam int VECTORS = 8192;
+  localparam int CORNER_PAIRS = 450;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -234,6 +235,16 @@ module todorokite_trs_tb;
     end
   end
 
+  // clk edges counted at every hclk edge, to time a settings write against the core
+  longint clk_edges = 0;
+  longint clk_edges_at_hclk = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(posedge hclk)
+    clk_edges_at_hclk = clk_edges;
+
   // Cycle count and watchdog
   always @(negedge clk) begin
     now_cycle++;
@@ -383,8 +394,14 @@ module todorokite_trs_tb;
   endtask
 
   // Stimulus
+  // Neighbouring handles differ in one bit from 7 up, so one-bit handle compares are exercised
   function automatic logic [15:0] pool_handle(int index);
-    return 16'h1000 + 16'(index) * 16'h0107;
+    logic [15:0] base [8] = '{16'h1a2b, 16'h9c40, 16'h63f7, 16'he5d8, 16'h7601, 16'hb019, 16'h48e2, 16'hd37c};
+    logic [15:0] handle;
+    handle = base[(index / 2) % 8];
+    if (index % 2 == 1)
+      handle ^= 16'h0080 << ((index / 2) % 9);
+    return handle;
   endfunction
 
   function automatic void push_lanes(logic [199:0] lane0, bit valid0, bit end0, logic [199:0] lane1, bit valid1,
@@ -836,17 +853,65 @@ module todorokite_trs_tb;
     check_counters("fabric_reset");
     if (sampler.outstanding_peak != 6)
       bench_error($sformatf("fabric_reset: peak of %0d outstanding under the new limit of 6", sampler.outstanding_peak));
+
+    // Counter reads cut off by hresetn at each point of their wait, then a counter read in the first address
+    // phase after the reset, while LANES counts two lanes a cycle
+    configure(1'b1, 16, 128);
+    sampler.latency_low = 12;
+    sampler.latency_high = 12;
+    for (int warp = 0; warp < 80; warp++)
+      queue_full_warp(warp % 8, 0);
+    cycles(40);
+    for (int trial = 0; trial < 12; trial++) begin
+      int lanes_low;
+      int lanes_high;
+      logic [31:0] value;
+      @(posedge hclk);
+      fork
+        begin
+          ahb.add(1'b0, LANES, '0);
+          ahb.add(1'b0, BEATS, '0);
+          ahb.run();
+        end
+        begin
+          repeat (trial) @(posedge hclk);
+          fabric_reset_assert();
+        end
+      join
+      repeat (trial % 3 == 2 ? 12 : trial % 3) @(posedge hclk);
+      ahb.add(1'b0, LANES, '0);
+      fork
+        fabric_reset_release_and_run();
+        begin
+          @(posedge hclk);
+          lanes_low = scoreboard.lanes_taken;
+        end
+      join
+      lanes_high = scoreboard.lanes_taken;
+      value = ahb.read_data[0];
+      $display("DIAG trial %0d value %0d low %0d high %0d waits %0d", trial, value, lanes_low, lanes_high, ahb.wait_states[0]);
+      if (value + 6 < lanes_low || value > lanes_high)
+        bench_error($sformatf("fabric_reset: LANES read %0d at the first address phase after hresetn, bench counted %0d to %0d",
+                              value, lanes_low, lanes_high));
+      ahb.write(CTRL, 32'h1);
+      settle("fabric_reset trial");
+      cycles(20);
+    end
+    if (driver.pending() == 0)
+      bench_error("fabric_reset: stimulus ran out before the last counter read");
+    wait_quiet(12000, "fabric_reset counter reads");
+    check_counters("fabric_reset counter reads");
   endtask
 
   // Tags stay below the limit of 8, so tags from 8 up are never outstanding
   task automatic run_stray_return();
-    logic [6:0] strays [4] = '{7'd100, 7'd127, 7'd8, 7'd64};
+    logic [6:0] strays [5] = '{7'd100, 7'd127, 7'd8, 7'd120, 7'd64};
     configure(1'b1, 16, 8);
     sampler.latency_low = 10;
     sampler.latency_high = 30;
     sampler.duplicate_percent = 4;
     queue_mixed(600, 3, 4, 5, 10);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 5; index++) begin
       cycles(80);
       sampler.send_stray(strays[index]);
     end
@@ -858,12 +923,33 @@ module todorokite_trs_tb;
     cycles(3);
     sampler.send_stray(7'd1);
     cycles(20);
-    if (scoreboard.drops != sampler.strays_sent || sampler.strays_sent < 7)
+    if (scoreboard.drops != sampler.strays_sent || sampler.strays_sent < 8)
       bench_error($sformatf("stray_return: bench saw %0d strays, sent %0d", scoreboard.drops, sampler.strays_sent));
     check_counters("stray_return");
     queue_mixed(300, 3, 4, 5, 10);
     wait_quiet(4000, "stray_return after strays");
     check_counters("stray_return after strays");
+
+    // Every tag in use. With age limit 1 and a new handle on every lane, each lane is a message of its own,
+    // and the texture unit holds its returns long enough for the limit of 128 to be reached.
+    configure(1'b1, 1, 128);
+    sampler.outstanding_peak = 0;
+    sampler.latency_low = 200;
+    sampler.latency_high = 600;
+    for (int round = 0; round < 2; round++) begin
+      for (int warp = 0; warp < 8; warp++) begin
+        logic [199:0] lane [2];
+        for (int beat = 0; beat < 16; beat++) begin
+          for (int position = 0; position < 2; position++)
+            lane[position] = random_lane(stimulus, warp, 2 * beat + position, pool_handle((2 * beat + position + warp) % 16));
+          push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, beat == 15, 0);
+        end
+      end
+      wait_quiet(4000, "stray_return with every tag");
+    end
+    check_counters("stray_return with every tag");
+    if (sampler.outstanding_peak != 128)
+      bench_error($sformatf("stray_return: peak of %0d outstanding under a limit of 128", sampler.outstanding_peak));
   endtask
 
   task automatic run_registers();
@@ -963,7 +1049,85 @@ module todorokite_trs_tb;
     check_counters("registers");
     if (sampler.outstanding_peak != 5)
       bench_error($sformatf("registers: peak of %0d outstanding under a limit of 5", sampler.outstanding_peak));
+
+    // Messages held by limit 0, released by a limit write, timed from the write's data phase
+    configure(1'b1, 1, 0);
+    sampler.latency_low = 8;
+    sampler.latency_high = 8;
+    for (int trial = 0; trial < 24; trial++) begin
+      logic [199:0] lane [4];
+      longint written;
+      longint requested;
+      for (int index = 0; index < 4; index++)
+        lane[index] = random_lane(stimulus, trial % 8, index, pool_handle(index));
+      push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, 1'b0, 0);
+      push_lanes(lane[2], 1'b1, 1'b0, lane[3], 1'b1, 1'b1, 0);
+      cycles(30 + trial % 5);
+      if (msg_valid)
+        bench_error("registers: message issued under limit 0");
+      sampler.set_limit(4);
+      ahb.write(OUTLIM, 32'd4);
+      written = clk_edges_at_hclk;
+
+      // The send starts in the cycle after the data phase, so its request rises at the next hclk edge. The core
+      // takes it two or three clk edges later and uses it from the next cycle, and Q and M add two more edges.
+      @(posedge hclk);
+      #1ps;
+      requested = clk_edges_at_hclk;
+      @(negedge clk);
+      while (!msg_valid)
+        @(negedge clk);
+      if (clk_edges - requested < 4)
+        bench_error($sformatf("registers: message issued %0d clk edges after the limit send started, before the core can take it",
+                              clk_edges - requested));
+      wait_quiet(2000, "registers limit release");
+      ahb.write(OUTLIM, 32'd0);
+      sampler.set_limit(0);
+      settle("registers limit 0");
+    end
+    check_counters("registers limit release");
   endtask
+
+  // Operands {scale, ndotd, spread, width, t} aimed at the corners of the width sum and the cone product
+  //   kind 0: the FP32 sum is a tie with an even last bit, and its BF16 rounding is a tie too
+  //   kind 1: t and the spread both round up to the next binade, so the cone product carries by two
+  //   kind 2: the width is the cone product cut to FP16 with the opposite sign, so the sum cancels deeply
+  function automatic logic [111:0] corner_operands(int kind);
+    logic [31:0] t;
+    logic [15:0] spread;
+    logic [15:0] width;
+    logic [15:0] ndotd;
+    logic [31:0] scale;
+    logic [31:0] cone;
+    bit sign;
+    int exponent;
+    sign = stimulus.next()[0];
+    ndotd = {1'b0, 5'(stimulus.range(10, 20)), stimulus.next()[9:0]};
+    scale = {1'b0, 8'(stimulus.range(120, 134)), stimulus.next()[22:0]};
+    case (kind)
+      0: begin
+        exponent = stimulus.range(-8, 8);
+        width = {sign, 5'(exponent + 15), stimulus.next()[5:0], 4'b0100};
+        t = {sign, 8'(127 + exponent - 12), 23'h0};
+        spread = 16'h0c00;
+      end
+      1: begin
+        t = {sign, 8'(stimulus.range(118, 137)), 7'h7f, 16'(stimulus.range(32768, 65535))};
+        spread = {stimulus.next()[0], 5'(stimulus.range(3, 20)), 10'(stimulus.range(1020, 1023))};
+        width = {stimulus.next()[0], 5'(stimulus.range(1, 28)), stimulus.next()[9:0]};
+      end
+      default: begin
+        t = {sign, 8'(stimulus.range(120, 134)), stimulus.next()[6:0], 16'h0};
+        spread = {1'b0, 5'(stimulus.range(8, 22)), stimulus.next()[6:0], 3'b000};
+        cone = fp32_mul_exact(t, fp16_to_fp32(spread));
+        if (cone[30:23] > 8'd112 && cone[30:23] < 8'd143)
+          width = {~cone[31], 5'(cone[30:23] - 8'd112), cone[22:13]} + 16'(stimulus.next()[0]);
+        else
+          width = {~sign, 5'(stimulus.range(1, 28)), stimulus.next()[9:0]};
+      end
+    endcase
+    return {scale, ndotd, spread, width, t};
+  endfunction
 
   // The model's gradient vectors through the block
   logic [215:0] vectors [VECTORS];
@@ -988,17 +1152,37 @@ module todorokite_trs_tb;
     end
     $display("gradient: bench function agrees with %0d of %0d model vectors", count - wrong, count);
 
+    // Every vector goes through both gradient lanes, in pairs and then in swapped pairs
     configure(1'b1, 16, 128);
     sampler.latency_low = 16;
     sampler.latency_high = 16;
-    for (int index = 0; index + 1 < count; index += 2) begin
-      for (int position = 0; position < 2; position++) begin
-        int number = (index + position) % 32;
-        int warp = ((index + position) / 32) % 8;
-        lane[position] = random_lane(stimulus, warp, number, pool_handle(stimulus.range(0, 3)));
-        lane[position][199:88] = vectors[index + position][199:88];
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index + 1 < count; index += 2) begin
+        int serial = pass * count + index;
+        for (int position = 0; position < 2; position++) begin
+          int number = (serial + position) % 32;
+          int warp = ((serial + position) / 32) % 8;
+          lane[position] = random_lane(stimulus, warp, number, pool_handle(stimulus.range(0, 3)));
+          lane[position][199:88] = vectors[index + (position ^ pass)][199:88];
+        end
+        push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, (serial + 1) % 32 == 31 || index + 3 >= count, 0);
       end
-      push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, (index + 1) % 32 == 31 || index + 3 >= count, 0);
+    end
+
+    // Corner operands, each pair through both lanes
+    for (int index = 0; index < CORNER_PAIRS; index++) begin
+      logic [111:0] operands [2];
+      for (int position = 0; position < 2; position++)
+        operands[position] = corner_operands((2 * index + position) % 3);
+      for (int swap = 0; swap < 2; swap++) begin
+        int serial = 2 * count + 4 * index + 2 * swap;
+        for (int position = 0; position < 2; position++) begin
+          lane[position] = random_lane(stimulus, ((serial + position) / 32) % 8, (serial + position) % 32,
+                                       pool_handle(stimulus.range(0, 3)));
+          lane[position][199:88] = operands[position ^ swap];
+        end
+        push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, (serial + 1) % 32 == 31 || (index == CORNER_PAIRS - 1 && swap == 1), 0);
+      end
     end
     wait_quiet(20000, "gradient");
     check_counters("gradient");

@@ -36,6 +36,14 @@ module trs_sampler_model (
   int limit_before = 128;
   longint limit_changed = -1000;
 
+  // Tag history for the lowest-free check. A tag is busy from the issue of its message until the edge after its
+  // return arrives, and an issue at edge q sees a tag free only if that edge is q - 1 or earlier.
+  bit tag_used [128];
+  longint tag_return [128];
+  longint head_since;
+  longint issue_low;
+  longint sent_at [$];
+
   return_t waiting [$];
   logic [6:0] stray [$];
   bit busy [128];
@@ -87,6 +95,54 @@ module trs_sampler_model (
     return busy[tag];
   endfunction
 
+  function automatic bit tag_busy(int tag, longint issue);
+    return tag_used[tag] && (tag_return[tag] < 0 || tag_return[tag] >= issue - 1);
+  endfunction
+
+  function automatic int lowest_free(longint issue);
+    for (int tag = 0; tag < 128; tag++)
+      if (!tag_busy(tag, issue))
+        return tag;
+    return 128;
+  endfunction
+
+  function automatic void forget_tags();
+    foreach (tag_used[tag]) begin
+      tag_used[tag] = 1'b0;
+      tag_return[tag] = -1;
+    end
+    head_since = -1;
+    issue_low = now_cycle;
+    sent_at.delete();
+  endfunction
+
+  // A message first seen at the head at edge e was issued (Q) at edge e - 2 at the latest, and after the
+  // message before it and after the message four places ahead had left
+  function automatic void check_lowest_free(int tag);
+    longint issue_high;
+    bit found;
+    int expected;
+    issue_high = head_since - 2;
+    if (sent_at.size() >= 4 && sent_at[sent_at.size() - 4] + 1 > issue_low)
+      issue_low = sent_at[sent_at.size() - 4] + 1;
+    if (issue_low > issue_high)
+      issue_low = issue_high;
+    found = 1'b0;
+    for (longint issue = issue_low; issue <= issue_high && !found; issue++)
+      found = lowest_free(issue) == tag;
+    if (!found) begin
+      expected = lowest_free(issue_high);
+      bench_error($sformatf("message tag %0d, but the lowest free tag at issue (edges %0d to %0d) is %0d", tag,
+                            issue_low, issue_high, expected));
+    end
+    issue_low++;
+    sent_at.push_back(now_cycle);
+    if (sent_at.size() > 4)
+      void'(sent_at.pop_front());
+    tag_used[tag] = 1'b1;
+    tag_return[tag] = -1;
+  endfunction
+
   function automatic bit idle();
     return waiting.size() == 0 && stray.size() == 0 && !duplicate_pending && !drive_valid;
   endfunction
@@ -104,6 +160,7 @@ module trs_sampler_model (
     stretch_left = 0;
     strays_sent = 0;
     duplicate_pending = 1'b0;
+    forget_tags();
   end
 
   always @(posedge clk) begin
@@ -118,6 +175,7 @@ module trs_sampler_model (
       foreach (busy[tag])
         busy[tag] = 1'b0;
       outstanding = 0;
+      forget_tags();
       ready_next <= 1'b0;
       drive_valid <= 1'b0;
     end else begin
@@ -125,12 +183,17 @@ module trs_sampler_model (
       // Return on the port
       if (ret_valid && !forced_valid && busy[ret_tag]) begin
         busy[ret_tag] = 1'b0;
+        tag_return[ret_tag] = now_cycle;
         outstanding--;
       end
 
       // Message taken
+      if (msg_valid && head_since < 0)
+        head_since = now_cycle;
       if (msg_valid && msg_ready) begin
         messages++;
+        check_lowest_free(int'(msg_tag));
+        head_since = -1;
         if (busy[msg_tag])
           bench_error($sformatf("message tag %0d is already outstanding", msg_tag));
         busy[msg_tag] = 1'b1;

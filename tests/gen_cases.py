@@ -103,10 +103,58 @@ def two_warps_one_beat():
     ]
 
 
+def handles_one_bit_apart():
+    """Lanes of one beat whose handles differ in a single bit from bit 7 up, or match with high bits set."""
+    G, H = 0x9A80, 0xDA80
+    return [
+        [(7, 0, G), (7, 1, G ^ 0x0080)],
+        [(7, 2, G ^ 0x0080), (7, 3, G)],
+        [(7, 5, H), (7, 6, H)],
+        [(7, 9, G ^ 0x8000), (7, 10, G)],
+        [(7, 4, G), (7, 7, G ^ 0x0100)],
+        [(7, 13, H ^ 0x4000), (7, 14, H ^ 0x4000)],
+        [(7, 8, 0xFFFF), (7, 11, 0x7FFF)],
+        [(7, 12, 0x0080), (7, 15, 0x0000)],
+    ]
+
+
+def lane1_fills_after_append():
+    """Lane 1 fills bin A while lane 0 appends to bin B, and B fills later, so A must close first."""
+    return [
+        [(0, 0, A), (0, 1, A)],
+        [(0, 2, A), (1, 0, B)],
+        [(1, 1, B), (0, 3, A)],
+        [(1, 2, B), (1, 3, B)],
+    ]
+
+
+def lane1_fills_after_open():
+    """Lane 1 fills bin C while lane 0 opens bin D, which fills two beats later."""
+    return [
+        [(2, 0, C), (2, 1, C)],
+        [(2, 2, C), None],
+        [(3, 0, D), (2, 3, C)],
+        [(3, 1, D), (3, 2, D)],
+        [(3, 3, D), None],
+    ]
+
+
+def lane1_fills_after_eviction():
+    """With four bins open, lane 0 evicts the oldest and lane 1 fills another bin in the same beat."""
+    return [
+        [(4, 0, A), (4, 1, B)],
+        [(4, 2, C), (4, 3, D)],
+        [(4, 5, C), (4, 4, C)],
+        [(4, 6, E), (4, 7, C)],
+        [(4, 8, E), (4, 9, E)],
+        [(4, 11, E), None],
+    ]
+
+
 def random_case(seed, lanes_total, handles, warps):
     """Random interleaving of a few warps, with a few handles and one-lane beats."""
     rng = random.Random(seed)
-    pool = [0x7000 + 0x111 * index for index in range(handles)]
+    pool = [rng.randrange(1 << 16) for _ in range(handles)]
     order = {warp: rng.sample(range(32), rng.randint(4, 16)) for warp in warps}
     lanes = []
     while sum(len(numbers) for numbers in order.values()) and len(lanes) < lanes_total:
@@ -142,6 +190,10 @@ CASES = [
     (0, two_new_handles()),
     (0, full_then_same_handle()),
     (0, two_warps_one_beat()),
+    (0, handles_one_bit_apart()),
+    (0, lane1_fills_after_append()),
+    (0, lane1_fills_after_open()),
+    (0, lane1_fills_after_eviction()),
     (0, random_case(1, 48, 6, [0, 1, 2])),
     (0, random_case(2, 60, 3, [3, 4, 5, 6])),
     (0, random_case(3, 40, 9, [7, 0])),
