@@ -43,8 +43,6 @@ check_placement -verbose
 # Detailed route
 detailed_route \
   -output_drc $::env(STAGE_DIR)/drc.rpt \
-  -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
   -verbose 1
 write_db $::env(STAGE_DIR)/$top.odb
 
