@@ -18,9 +18,13 @@ GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call v
 GDS_ALLOW_EMPTY := fake.*
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
+# ECO on extracted parasitics. Sign-off extracts again, so the repair aims a few ps past zero.
+ECO_SETUP_MARGIN_PS := 5
+ECO_HOLD_MARGIN_PS := 5
 
-.PHONY: scan cts route final check-scan check-scan-test
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
+
+.PHONY: scan cts route eco final check-scan check-scan-test
 
 # Scan stitching
 $(BUILD)/scan/inputs.hash: $(BUILD)/place/inputs.hash FORCE
@@ -55,12 +59,23 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.hash | $(BUILD)/cts/$(TOP).odb
 	$(PYTHON) flow/stage_report.py route $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 
+# Timing ECO on the routed database
+$(BUILD)/eco/inputs.hash: $(BUILD)/route/inputs.hash FORCE
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(FILL_CELLS),$< flow/common.tcl flow/eco.tcl $(SDC_FUNC))
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
+	rm -f $(@D)/metrics.txt $(@D)/time*.txt
+	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(PYTHON) flow/stage_report.py eco $(@D) > $(@D)/report.txt
+	@cat $(@D)/report.txt
+
 # Final database, netlist, parasitics, abstract and GDS, then one timing model per corner, each
 # written in a session that has only that corner loaded
-$(BUILD)/final/inputs.hash: $(BUILD)/route/inputs.hash FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/eco/inputs.hash FORCE
 	$(call stamp,$(GDS_FILES) $(GDS_ALLOW_EMPTY) $(SCAN_CLOCKS) $(SCAN_CHAIN_MAX),$< flow/final.tcl scripts/check_scan.py)
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.hash | $(BUILD)/route/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.hash | $(BUILD)/eco/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt
 	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
@@ -86,6 +101,7 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.hash | $(BUILD)/route/$(TOP).od
 scan: $(BUILD)/scan/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 
 # Scan chains on the stitched database

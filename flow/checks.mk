@@ -10,7 +10,15 @@ GATING_INPUT ?= $(BUILD)/final/$(TOP).odb
 # The failure tests corrupt copies of the placed database
 CHECK_TEST_DB ?= $(BUILD)/place/$(TOP).odb
 
-.PHONY: check-vt check-gating check-fourstate check-vt-test check-gating-test check-fourstate-test check-own-test
+.PHONY: check-final-layout check-vt check-gating check-fourstate check-vt-test check-gating-test check-fourstate-test check-own-test
+
+# Utilization, aspect, pin edges and macros of the final layout. The outline is set for 56%, and
+# repair after it moves the cell area by a few tenths of a point.
+FINAL_UTILIZATION_MIN := 0.555
+FINAL_UTILIZATION_MAX := 0.565
+
+check-final-layout: $(BUILD)/final/$(TOP).odb
+	UTILIZATION_MIN=$(FINAL_UTILIZATION_MIN) UTILIZATION_MAX=$(FINAL_UTILIZATION_MAX) $(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
 # Threshold mix
 check-vt: $(VT_DB)
@@ -65,3 +73,15 @@ check-fourstate-test:
 	else cat $(BUILD)/check_fourstate_test/run.log; echo "the reset bench failed for another reason"; exit 1; fi
 
 check-own-test: check-vt-test check-gating-test check-fourstate-test
+
+# Sign-off: the command on the final views, then every own check. Each runs whatever failed before.
+OWN_CHECKS := check-final-layout check-vt check-gating check-fourstate check-scan-shift
+
+.PHONY: signoff
+signoff: $(BUILD)/final/$(TOP).odb
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -33,7 +33,7 @@ if {[info exists ::env(MODEL_CORNER)]} {
 }
 
 source flow/common.tcl
-read_db $build/route/$top.odb
+read_db $build/eco/$top.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_flow_rc

@@ -27,6 +27,12 @@ metrics = folder / "metrics.txt"
 if metrics.exists():
     lines += metrics.read_text().splitlines()
 
+# The final stage counts its fill cells among the cells
+if stage == "final":
+    figures = dict(line.split(" ", 1) for line in lines[1:])
+    if "cells" in figures and "fill_cells" in figures:
+        lines.append(f"cells_without_fill {int(figures['cells']) - int(figures['fill_cells'])}")
+
 # Wall time and peak memory of every tool run in the stage
 seconds = 0.0
 peak_kb = 0

@@ -50,7 +50,7 @@ area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.g
 utilization = area / (core.dx() * core.dy())
 check(utilization_min <= utilization <= utilization_max,
       f"utilization {100 * utilization:.1f}% of the {um(core.dx()):.3f} x {um(core.dy()):.3f} um core "
-      f"(allowed {100 * utilization_min:.0f}% to {100 * utilization_max:.0f}%)")
+      f"(allowed {100 * utilization_min:.1f}% to {100 * utilization_max:.1f}%)")
 
 # Outline: 1.3 wide to 1 tall within one placement site
 error = abs(die.dx() - aspect * die.dy())

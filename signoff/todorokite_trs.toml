@@ -40,9 +40,57 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 1.25]
 
+# Scan ports in functional mode: at least the tester's half period of clk (the hclk chain has more)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
 # Scan shift: every port has the tester's budget
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Crossings between clk and hclk: two request and acknowledge handshakes, whose data registers hold
+# still from the request until the acknowledge returns
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.req_reg", "u_cdc_config.ack_reg", "u_cdc_config.reload_request_reg", "u_cdc_counter.req_reg", "u_cdc_counter.ack_reg"]
+reason = "request, acknowledge and the core's reload request, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.hold_enable_reg", "u_cdc_config.hold_age_limit[*]_reg", "u_cdc_config.hold_out_limit[*]_reg", "u_cdc_config.hold_reload_reg"]
+to = ["u_cdc_config.cfg_enable_reg", "u_cdc_config.cfg_age_limit[*]_reg", "u_cdc_config.cfg_out_limit[*]_reg", "u_cdc_config.reload_request_reg"]
+reason = "settings held on hclk from the request until its acknowledge; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_counter.hold_select[*]_reg"]
+to = ["u_cdc_counter.snapshot[*]_reg"]
+reason = "counter select held on hclk during the snapshot request; the core takes the snapshot on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_counter.snapshot[*]_reg"]
+to = ["u_ahb_regs.ahb_hrdata[*]_reg"]
+reason = "snapshot held on clk until the request falls; the read data is loaded on the synchronized acknowledge"
+
+# Port bits that the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]", "ahb_hwdata[*]"]
+reason = "every access is a 32-bit word access at a word address, NONSEQ and SEQ are taken alike, and the registers hold at most 8 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[167]", "hit_data[367]"]
+reason = "sign bit of |n.d| in each lane, which the gradient ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the subordinate never gives an error response, so ahb_hresp is always OKAY"
