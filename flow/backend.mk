@@ -5,6 +5,7 @@ SCAN_CLOCKS := clk:20 hclk:1
 
 # Clock tree in LVT, largest buffer at the root
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+MACRO_GATE_CELL := ICGx3_ASAP7_75t_L
 SETUP_MARGIN_PS ?= 0
 HOLD_MARGIN_PS ?= 5
 
@@ -22,7 +23,7 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5
 
-export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
+export MACRO_GATE_CELL ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
 
 .PHONY: scan cts route eco final check-scan check-scan-test
 
@@ -39,7 +40,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.hash | $(BUILD)/place/$(TOP).odb
 
 # Clock tree and repair on propagated clocks
 $(BUILD)/cts/inputs.hash: $(BUILD)/scan/inputs.hash FORCE
-	$(call stamp,$(CTS_BUFFERS) $(GATE_BALANCE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS),$< flow/common.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC))
+	$(call stamp,$(CTS_BUFFERS) $(MACRO_GATE_CELL) $(GATE_BALANCE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS),$< flow/common.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.hash | $(BUILD)/scan/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt
@@ -95,6 +96,7 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.hash | $(BUILD)/eco/$(TOP).odb
 	done
 	$(OPENROAD_PYTHON) scripts/check_scan.py $(@D)/$(TOP).odb > $(@D)/check_scan.log 2>&1 \
 	  || { grep FAIL $(@D)/check_scan.log; exit 1; }
+	$(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 	$(PYTHON) flow/stage_report.py final $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 
@@ -116,3 +118,9 @@ check-scan-test: $(BUILD)/place/$(TOP).odb
 	elif grep -q 'FAIL every scan flop on a chain (0 of' $(BUILD)/check_scan_test/unstitched.log; then \
 	  echo "check_scan rejected the unstitched database as it should"; \
 	else cat $(BUILD)/check_scan_test/unstitched.log; echo "check_scan failed for another reason"; exit 1; fi
+
+# Picture of a final database already built, without checking its inputs, and a small copy for runs/
+.PHONY: final-image
+final-image:
+	env STAGE_DIR=$(BUILD)/final QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_THREADS) -exit flow/image.tcl
+	convert $(BUILD)/final/$(TOP).png -resize 800x -colors 128 $(BUILD)/final/$(TOP).small.png

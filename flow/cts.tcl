@@ -14,6 +14,23 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Register-file clock gates. Each drives one macro clock pin across the macro's keep-out, which left
+# the ICGx1 at 0.35 ns of slew at SS against the 0.32 ns limit, so they take a stronger gate.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      replace_cell [$inst getName] $::env(MACRO_GATE_CELL)
+      break
+    }
+  }
+}
+detailed_placement
+
 # Register tree. The clock gates of the staging entries, the gradient stages and the register
 # files are its sinks, and -balance_levels gives their branches as many levels as the free ones.
 repair_clock_inverters

@@ -1,4 +1,4 @@
-# Pictures of the placed layout: cells and pins, and the estimated routing congestion (RUDY)
+# Pictures of a placed or routed layout: cells and pins, and the estimated routing congestion (RUDY)
 source flow/common.tcl
 read_db $::env(STAGE_DIR)/$top.odb
 set_flow_rc

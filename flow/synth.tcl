@@ -29,6 +29,12 @@ hierarchy -check -top $top
 chformal -remove
 delete t:\$print
 
+# Register arrays become flops before synth, where memory_share would merge their words into wide
+# rows and give the flops names that no longer follow the RTL's entries
+yosys proc
+opt_clean
+memory -nowiden
+
 # Generic synthesis, unit by unit
 synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
 
