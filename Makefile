@@ -199,3 +199,4 @@ ci:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/scan_shift.mk

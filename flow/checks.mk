@@ -72,7 +72,7 @@ check-fourstate-test:
 	  grep -E '^FAIL|passed,' $(BUILD)/check_fourstate_test/run.log; echo "the reset bench rejected the missing reset as it should"; \
 	else cat $(BUILD)/check_fourstate_test/run.log; echo "the reset bench failed for another reason"; exit 1; fi
 
-check-own-test: check-vt-test check-gating-test check-fourstate-test
+check-own-test: check-vt-test check-gating-test check-fourstate-test check-scan-shift-test
 
 # Sign-off: the command on the final views, then every own check. Each runs whatever failed before.
 OWN_CHECKS := check-final-layout check-vt check-gating check-fourstate check-scan-shift

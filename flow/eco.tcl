@@ -2,7 +2,11 @@
 source flow/common.tcl
 read_db $build/route/$top.odb
 set ::clock_tree_built 1
-read_flow_sdc
+
+# scan_en stays under its case analysis here. Left free, repair_design rebuffered its 9,400-flop tree
+# on extracted parasitics, and the rerouting of those nets left 1.2 million markers in the first pass
+# of the detailed route. Sign-off times the scan-in hold paths in this mode all the same.
+read_sdc $::env(SDC_FUNC)
 set_flow_rc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7*}
