@@ -1086,6 +1086,39 @@ module todorokite_trs_tb;
       settle("registers limit 0");
     end
     check_counters("registers limit release");
+
+    // Beats held by a closed intake, released by an enable write, timed from the write's data phase
+    configure(1'b0, 1, 128);
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [199:0] lane [4];
+      longint requested;
+      longint opened;
+      for (int index = 0; index < 4; index++)
+        lane[index] = random_lane(stimulus, trial % 8, index, pool_handle(index));
+      push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, 1'b0, 0);
+      push_lanes(lane[2], 1'b1, 1'b0, lane[3], 1'b1, 1'b1, 0);
+      cycles(20 + trial % 7);
+      if (hit_ready || driver.pending() != 0)
+        bench_error("registers: the port register did not fill while the intake was closed");
+      ahb.write(CTRL, 32'h1);
+
+      // The core takes the enable two or three clk edges after the request rises and takes the head beat at
+      // the next edge, so hit_ready rises three edges after the request at the earliest and four at the latest
+      @(posedge hclk);
+      #1ps;
+      requested = clk_edges_at_hclk;
+      @(negedge clk);
+      while (!hit_ready && clk_edges - requested < 40)
+        @(negedge clk);
+      opened = clk_edges - requested;
+      if (opened < 3 || opened > 4)
+        bench_error($sformatf("registers: intake opened %0d clk edges after the enable send started, expected 3 or 4",
+                              opened));
+      wait_quiet(2000, "registers enable release");
+      ahb.write(CTRL, 32'h0);
+      settle("registers disable");
+    end
+    check_counters("registers enable release");
   endtask
 
   // Operands {scale, ndotd, spread, width, t} aimed at the corners of the width sum and the cone product
