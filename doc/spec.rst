@@ -900,3 +900,31 @@ and repair add 8 to 24% of cell area after synthesis, so an outline drawn at
 The 1217.2 um² are the five macros (4 × 234.08 + 280.896 um²). Width and
 height are rounded to the placement grid, and the die area then joins the
 specification's limits.
+
+The first routed design (run P5) has 8,256.6 um² of standard cells and taps,
+so the core needs 16,917.5 um². The core height must stay a whole number of
+eight rows (2.16 um), which keeps the north core edge, and the macro pins, on
+the M4 track grid. That moves the area in steps of about 3%, so we take the
+next height up, fix the die at 1.3 to 1 around it and then narrow the core to
+the needed area. The east and west margins come out 3.348 um wide, against
+2.16 um on the north and south. ``scripts/outline.py`` makes this computation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 154.440 x 118.800 um (18,347.5 um²), aspect 1.3000
+   * - Core
+     - 147.744 x 114.480 um at (3.348, 2.160), 16,913.7 um²
+   * - Utilization at P5's cell area
+     - 56.01%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f082466``, the last change under ``rtl/``. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. Changes to synthesis settings that keep the RTL as it is, such as the
+mapping of register arrays to flops before ``synth``, are not RTL changes.

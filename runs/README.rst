@@ -61,3 +61,34 @@ beside this table.
      - not routed
      - 7,611.3
      - `P4: first placement at the planned size <p4-placement.rst>`_
+   * - P5
+     - ``676dd10`` (route fix ``63257d4``)
+     - whole sign-off
+     - -37.3 (sign-off)
+     - -0.52 ns
+     - -3.0 (sign-off)
+     - 0
+     - 0
+     - 8,174.8
+     - `P5: first pass to GDS and whole sign-off <p5-first-pass.rst>`_
+   * - P6
+     - ``0452ac1``
+     - detailed route; ECO stopped
+     - -48.6 (routed, extracted)
+     - not read
+     - -7.4
+     - 0
+     - 0
+     - not read
+     - none; the ECO's detailed route rose to 1.2 million markers and was stopped
+   * - P7
+     - ``ce1c7a6``
+     - final without ECO
+     - -52.9 (flow, extracted)
+     - -2,574.8
+     - -9.5
+     - 0
+     - 0
+     - not read (53,538 cells without fill)
+     - none yet; sign-off of this database was started, and the ECO's detailed route stopped on
+       ``checkConnectivity break, net hit_data[106]``

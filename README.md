@@ -9,42 +9,51 @@ behind an AHB-Lite subordinate on the 400 MHz fabric clock. It is hardened as on
 
 ![Placed layout, run P4](runs/p4-placed.png)
 
-**Status: not signed off.** The design is placed at its clock (milestone 1). Clock tree, routing, GDS and
-the whole sign-off run have not been run from this repository yet, so every layout figure below is from
-placement with estimated parasitics.
+**Status: not signed off.** The first whole sign-off run (P5, commit `676dd10` with `63257d4`) routed
+and streamed GDS with no router or DRC deck violation, passed LVS, IR, power, bench, coverage, mutants,
+gatesim and equivalence, and missed setup, hold, slew, the rtl pairing, crossings, structure and the
+scan ports' budgets. The configuration and flow fixes for the last four are landed. The outline is
+fixed at 56% and the RTL is frozen at `f082466` (see the specification's Outline and RTL freeze
+sections). P7 is the first run at the fixed outline; its timing ECO does not route yet. Each open
+miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the run named, at the commit named. Runs are listed in [runs/README.rst](runs/README.rst).
+Figures come from the run named. Runs are listed in [runs/README.rst](runs/README.rst).
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 909 ps, slack at least 0 | +1.0 ps at placement (ideal clocks) | P4, `859d8ba` |
-| Hold at FF | slack at least 0 | -0.3 ps at placement, one endpoint (ideal clocks) | P4, `859d8ba` |
-| Fabric clock, 400 MHz | 2.5 ns | met at placement | P4, `859d8ba` |
-| Scan shift, 200 MHz | 5 ns | not run | |
-| Throughput, 32-lane warp accepted | at most 16 cycles | 16 (`warp_accept_cycles`) | sign-off bench, `d939938` |
-| Drain of a 32-lane warp | at most 8 beats | 8 (`drain_cycles`) | sign-off bench, `d939938` |
-| Return to context bank | at most 4 cycles | 3 edges, RTL assertion held in every bench run | sign-off bench, `d939938` |
-| SLVT share of cells | at most 28% | 0.1% at placement | P4, `859d8ba` |
-| Utilization | 56% of the core | 56.0% at placement; the outline is fixed at RTL freeze | P4, `859d8ba` |
-| Aspect | 1.3 wide to 1 tall | 1.3000 (148.824 x 114.480 um die) | P4, `859d8ba` |
-| Pin edges | west, east, south; none north | floorplan check passes | P4, `859d8ba` |
-| Signal layers | M1 to M7, M8 and M9 power | set in the flow; not routed | |
-| Static IR drop | 2% per rail | not run | |
-| Staging-file clock gates | one per entry | 20 entries, 1,760 flops, 20 gates (own check) | placement after `efcd083` |
-| Placed standard cells | about 50,000 | 49,089 (2,804 taps apart) | P4, `859d8ba` |
-| Testbench, coverage | 12 runs pass; 90% lines and branches | pass; coverage pass | sign-off bench, `d939938` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (miss, listed in `signoff/pending`), 17 of 20 | sign-off mutants, `d939938` |
+| Core clock, setup at SS | 909 ps, slack at least 0 | -37.3 ps (sign-off, 43 endpoints) | P5 |
+| Hold at FF | slack at least 0 | -3.0 ps (sign-off, 15 endpoints) | P5 |
+| Fabric clock, 400 MHz | 2.5 ns | met (sign-off) | P5 |
+| Scan shift, 200 MHz | 5 ns | setup +2.41 ns at SS, hold -3.0 ps at FF (sign-off) | P5 |
+| Throughput, 32-lane warp accepted | at most 16 cycles | 16 (`warp_accept_cycles`) | sign-off bench, P5 |
+| Drain of a 32-lane warp | at most 8 beats | 8 (`drain_cycles`) | sign-off bench, P5 |
+| Return to context bank | at most 4 cycles | 3 edges, RTL assertion held in every bench run | sign-off bench, P5 |
+| SLVT share of cells | at most 28% | 0.9% (flow report) | P7 |
+| Utilization | 56% of the core | 59.5% in P5 (old outline); 56.4% in P7 at the fixed outline (flow report) | P5, P7 |
+| Outline | 1.3 : 1, fixed at freeze | 154.440 x 118.800 um die, 18,347.5 um² | from P5 |
+| Static IR drop | 2% per rail | 1.29% (9.0 mV, sign-off) | P5 |
+| Power at TT, workload | reported | 54.5 mW (sign-off) | P5 |
+| Routing and DRC | no violation | 0 router, 0 deck violations (sign-off) | P5 |
+| LVS | clean | pass (sign-off) | P5 |
+| Staging-file clock gates | one per entry | 20 entries, 20 gates (own check at placement) | `efcd083` |
+| Placed standard cells | about 50,000 | 53,001 routed in P5, 53,538 in P7 (taps apart) | P5, P7 |
+| Coverage | 90% lines and branches | 100% and 100% (sign-off) | P5 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (sign-off `--only mutants`) | `8735c2e` |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (doc/), the reference model (model/), the full RTL at
-20 entries, the testbench with its twelve runs, constraints by mode, and the flow through placement.
+Closed: the specification, interface and review table, the reference model, the RTL (frozen), the
+testbench, constraints by mode, the flow to GDS with scan, clock tree, routing and final views, the
+fixed outline, coverage, mutants, the scan shift simulation and the own checks with their failure
+tests.
 
-Open: the clock tree, routing, GDS and the whole sign-off run; three mutants of the gradient lanes and two of
-the packer survive; the outline is fixed at RTL freeze from the first routed design. Each miss of the
-sign-off command stands in `signoff/pending` once that run exists.
+Open: setup and hold closure (the ECO stage's detailed route does not finish on P6 or P7), the slew
+miss on the message queue net, a whole sign-off run at the fixed outline, `runs/signoff.csv`, and the
+own checks on a final database at the fixed outline (`make signoff` has not been run end to end).
+Two mutants survive (28 in the gradient width sum, 105 in the counter crossing); both are argued
+unreachable at the specified clocks and are listed here as not caught.
 
 ## Using the repository
 
@@ -57,7 +66,7 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 | `make ci` | The test command: model tests, document markup, unit testbenches, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
 | `make check-floorplan` | Utilization, aspect, pin edges, macro placement and layers on the placed database |
-| `signoff run signoff/todorokite_trs.toml` | The whole sign-off (needs the final database and GDS) |
+| `make signoff` | Rebuilds to GDS, then runs `signoff run signoff/todorokite_trs.toml` and the own checks (utilization, Vt mix, gating, four-state reset, scan shift) |
 
 `build/` should be a link to a folder outside the checkout. A stage reruns when the content of its inputs
 changes. Runs use four threads unless `NUM_THREADS` is given, and repeat exactly at a fixed count.
