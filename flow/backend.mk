@@ -62,12 +62,14 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.hash | $(BUILD)/cts/$(TOP).odb
 
 # Timing ECO on the routed database
 $(BUILD)/eco/inputs.hash: $(BUILD)/route/inputs.hash FORCE
-	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(FILL_CELLS),$< flow/common.tcl flow/eco.tcl $(SDC_FUNC))
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(FILL_CELLS),$< flow/common.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt
 	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(OPENROAD_PYTHON) flow/eco_apply.py $(BUILD)/route/$(TOP).odb $(@D)/swapped.odb $@ > $(@D)/eco_apply.log 2>&1 \
+	  || { tail -5 $(@D)/eco_apply.log; exit 1; }
 	$(PYTHON) flow/stage_report.py eco $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 

@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
-# Every change must be a swap between threshold twins
+# Every change must be a swap between threshold twins. Swapping here drops the wires of the touched nets, so
+# flow/eco_apply.py carries the swaps over to the routed database.
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -52,4 +53,4 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 write_metric eco_threshold_swaps $swaps
 write_metric eco_setup_wns_slow_ps [format %.1f [worst_slack -max -corner slow]]
 write_metric eco_hold_wns_fast_ps [format %.1f [worst_slack -min -corner fast]]
-write_db $::env(STAGE_DIR)/$top.odb
+write_db $::env(STAGE_DIR)/swapped.odb

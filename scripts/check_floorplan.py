@@ -206,14 +206,28 @@ else:
         seen = set()
         while net is not None and net.getName() not in seen:
             seen.add(net.getName())
-            following = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]
-            if not following:
-                following = [it for it in net.getITerms() if it.isInputSignal() and it.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
-                if not following:
-                    break
-                net = following[0].getInst().findITerm("Y").getNet()
-                continue
-            flop = following[0].getInst()
+
+            # The next scan input, through any repeaters. A flop's output can feed functional
+            # buffers beside the hold buffers of its chain, so every repeater branch is searched.
+            found = None
+            branches = [net]
+            visited = set()
+            while branches and found is None:
+                branch = branches.pop()
+                if branch is None or branch.getName() in visited:
+                    continue
+                visited.add(branch.getName())
+                for it in branch.getITerms():
+                    if it.getMTerm().getName() == "SI":
+                        found = it
+                        break
+                    if it.isInputSignal() and it.getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+                        branches.append(it.getInst().findITerm("Y").getNet())
+            if found is None:
+                ends_net = [b for b in visited if block.findNet(b).getBTerms()]
+                net = block.findNet(ends_net[0]) if ends_net else net
+                break
+            flop = found.getInst()
             clocks.add(source_port(flop.findITerm("CLK").getNet()))
             length += 1
             net = flop.findITerm("QN").getNet()
