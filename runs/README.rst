@@ -82,13 +82,14 @@ beside this table.
      - not read
      - none; the ECO's detailed route rose to 1.2 million markers and was stopped
    * - P7
-     - ``ce1c7a6``
-     - final without ECO
-     - -52.9 (flow, extracted)
-     - -2,574.8
+     - ``ce1c7a6``, ECO as in the commit after ``8735c2e``
+     - final, threshold-swap ECO
+     - -39.2 (flow, extracted; -52.9 before the ECO)
+     - -1,690.6
      - -9.5
      - 0
      - 0
      - not read (53,538 cells without fill)
-     - none yet; sign-off of this database was started, and the ECO's detailed route stopped on
-       ``checkConnectivity break, net hit_data[106]``
+     - none yet; a buffer ECO's detailed route stopped on ``checkConnectivity break, net
+       hit_data[106]``, and the first swap ECO lost the wires of 358 nets, found by sign-off's
+       parasitics check and mended by ``flow/eco_apply.py``
