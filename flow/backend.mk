@@ -73,7 +73,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.hash | $(BUILD)/cts/$(TOP).odb
 
 # Timing ECO on the routed database: buffers and a new detailed route where needed, then threshold swaps
 $(BUILD)/eco/inputs.hash: $(BUILD)/route/inputs.hash FORCE
-	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_REACH_PS) $(FILL_CELLS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT),$< flow/common.tcl flow/extract.tcl flow/eco_buffer.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_REACH_PS) $(FILL_CELLS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT),$< flow/common.tcl flow/extract.tcl flow/split_nets.tcl flow/eco_buffer.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt

@@ -11,6 +11,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 extract_and_read $::env(STAGE_DIR)/routed.spef
 write_metric swap_start_setup_wns_slow_ps [format %.1f [worst_slack -max -corner slow]]
 write_metric swap_start_hold_wns_fast_ps [format %.1f [worst_slack -min -corner fast]]
+write_metric swap_start_slew_misses [sta::max_slew_violation_count]
+write_metric swap_start_capacitance_misses [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators
 
 # Setup by threshold swaps alone. An LVT cell and its SLVT twin have the same footprint and pins, so
 # the routed wires stay as they are. Added buffers need a detailed route of their own, and on this

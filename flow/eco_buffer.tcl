@@ -1,6 +1,7 @@
 # Timing ECO with buffers on the routed database, then a detailed route from the kept guides
 source flow/common.tcl
 source flow/extract.tcl
+source flow/split_nets.tcl
 read_db $build/route/$top.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -19,6 +20,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # A database that threshold swaps alone can close goes through as it is
 set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 write_metric routed_slew_cap_misses $slew_misses
+
+# Buffer nets over the repair target (the slew limit less SLEW_MARGIN_PCT) on extracted wires, which
+# the global-route estimates of repair_design below can miss
+set slew_target [expr {[sta::max_slew_check_limit] * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
+set slow_nets [slow_buffer_nets $slew_target]
 if {$setup >= -$::env(ECO_SWAP_REACH_PS) && $hold >= 0 && $slew_misses == 0} {
   write_metric eco_buffers 0
   write_db $::env(STAGE_DIR)/buffered.odb
@@ -36,6 +42,13 @@ set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
+
+set index 0
+foreach name $slow_nets {
+  split_net $name $index
+  incr index
+}
+write_metric eco_split_nets $index
 
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100

@@ -1,0 +1,100 @@
+# Buffer nets that read slow on extracted parasitics, split in two by location.
+#
+# repair_design works on global-route estimates. On P8 those put net4790 (one BUFx8 to 96 gate inputs)
+# under the repair target of 256 ps, while its routed wires, 150 um of M2 and M3, extracted to 0.334 ns
+# at the far loads, over the 0.32 ns limit. Such a net gets a clone of its buffer, driven from the same
+# input: the loads are cut in two at the median of the longer side of their box, and each buffer is put
+# at the centre of its half. The ECO's detailed placement legalises both, and its new route wires them.
+
+# Nets driven by a one-input cell whose worst load slew, at any corner, is over the target
+proc slow_buffer_nets {target_ps} {
+  set nets {}
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set worst 0.0
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $target_ps} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "split: [get_full_name $net] reads [format %.1f $worst] ps but has no single driving pin, left to repair_design"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      puts "split: [get_full_name $net] reads [format %.1f $worst] ps but its driver [get_full_name $inst] is no buffer, left to repair_design"
+      continue
+    }
+    puts "split: [get_full_name $net] reads [format %.1f $worst] ps at [llength $loads] loads of [get_full_name $inst] ([get_property $inst ref_name])"
+    lappend nets [get_full_name $net]
+  }
+  return $nets
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_at_centre {inst points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    lassign $point x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $points]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sx / $n - [$master getWidth] / 2}] [expr {$sy / $n - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_net {name index} {
+  set block [ord::get_db_block]
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set inst [get_cells -of_objects $driver]
+  set input [get_pins -of_objects $inst -filter "direction == input"]
+  set source [get_nets -of_objects $input]
+  set cell [get_property $inst ref_name]
+
+  # Loads with their places, cut at the median of the box's longer side
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lappend loads [concat [list [get_full_name $pin]] [inst_centre $load]]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set kept [lrange $sorted 0 [expr {$half - 1}]]
+  set moved [lrange $sorted $half end]
+
+  # The clone and its net
+  set clone eco_split_$index
+  set clone_net eco_split_net_$index
+  make_instance $clone [lindex [get_lib_cells */$cell] 0]
+  make_net $clone_net
+  connect_pin [get_full_name $source] $clone/[get_property $input lib_pin_name]
+  connect_pin $clone_net $clone/[get_property $driver lib_pin_name]
+  foreach load $moved {
+    disconnect_pin $name [lindex $load 0]
+    connect_pin $clone_net [lindex $load 0]
+  }
+  place_at_centre [$block findInst [get_full_name $inst]] [lmap load $kept {lrange $load 1 2}]
+  place_at_centre [$block findInst $clone] [lmap load $moved {lrange $load 1 2}]
+  puts "split: $name keeps [llength $kept] loads on [get_full_name $inst], $clone_net takes [llength $moved] on $clone ($cell)"
+}
