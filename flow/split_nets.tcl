@@ -62,19 +62,26 @@ proc place_at_centre {inst points} {
 
 proc split_net {name index} {
   set block [ord::get_db_block]
-  set net [get_nets $name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set inst [get_cells -of_objects $driver]
-  set input [get_pins -of_objects $inst -filter "direction == input"]
-  set source [get_nets -of_objects $input]
-  set cell [get_property $inst ref_name]
-
-  # Loads with their places, cut at the median of the box's longer side
+  set net [$block findNet $name]
   set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    lappend loads [concat [list [get_full_name $pin]] [inst_centre $load]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [concat [list $iterm] [inst_centre [$iterm getInst]]]
+    }
   }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set source [$iterm getNet]
+      set input [[$iterm getMTerm] getName]
+    }
+  }
+
+  # Loads cut at the median of their box's longer side
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
@@ -84,17 +91,22 @@ proc split_net {name index} {
   set moved [lrange $sorted $half end]
 
   # The clone and its net
-  set clone eco_split_$index
-  set clone_net eco_split_net_$index
-  make_instance $clone [lindex [get_lib_cells */$cell] 0]
-  make_net $clone_net
-  connect_pin [get_full_name $source] $clone/[get_property $input lib_pin_name]
-  connect_pin $clone_net $clone/[get_property $driver lib_pin_name]
+  set clone [odb::dbInst_create $block $master eco_split_$index]
+  set clone_net [odb::dbNet_create $block eco_split_net_$index]
+  [$clone findITerm $input] connect $source
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
   foreach load $moved {
-    disconnect_pin $name [lindex $load 0]
-    connect_pin $clone_net [lindex $load 0]
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $clone_net
   }
-  place_at_centre [$block findInst [get_full_name $inst]] [lmap load $kept {lrange $load 1 2}]
-  place_at_centre [$block findInst $clone] [lmap load $moved {lrange $load 1 2}]
-  puts "split: $name keeps [llength $kept] loads on [get_full_name $inst], $clone_net takes [llength $moved] on $clone ($cell)"
+  place_at_centre $inst [lmap load $kept {lrange $load 1 2}]
+  place_at_centre $clone [lmap load $moved {lrange $load 1 2}]
+
+  # Every load must sit on one of the two nets
+  set count [llength [$clone_net getITerms]]
+  if {$count != [llength $moved] + 1 || [llength [$net getITerms]] != [llength $kept] + 1} {
+    error "split of $name left [expr {$count - 1}] of [llength $moved] loads on eco_split_net_$index"
+  }
+  puts "split: $name keeps [llength $kept] loads on [$inst getName], eco_split_net_$index takes [llength $moved] on eco_split_$index ([$master getName])"
 }
