@@ -33,8 +33,11 @@ ECO_SETUP_MARGIN_PS := 5
 ECO_SWAP_REACH_PS := 10
 ECO_HOLD_MARGIN_PS := 5
 
+# A buffer net over this many loads is split in two before the ECO's new route (P8, P12)
+ECO_SPLIT_LOADS := 64
+
 export ROUTE_SETUP_MARGIN_PS MACRO_HOLD_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT
-export ECO_SWAP_REACH_PS MACRO_GATE_CELL ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
+export ECO_SPLIT_LOADS ECO_SWAP_REACH_PS MACRO_GATE_CELL ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
 
 .PHONY: scan cts route eco final check-scan check-scan-test
 
@@ -73,7 +76,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.hash | $(BUILD)/cts/$(TOP).odb
 
 # Timing ECO on the routed database: buffers and a new detailed route where needed, then threshold swaps
 $(BUILD)/eco/inputs.hash: $(BUILD)/route/inputs.hash FORCE
-	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_REACH_PS) $(FILL_CELLS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT),$< flow/common.tcl flow/extract.tcl flow/split_nets.tcl flow/eco_buffer.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_REACH_PS) $(ECO_SPLIT_LOADS) $(FILL_CELLS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT),$< flow/common.tcl flow/extract.tcl flow/split_nets.tcl flow/eco_buffer.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt

@@ -22,9 +22,10 @@ set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_v
 write_metric routed_slew_cap_misses $slew_misses
 
 # Buffer nets over the repair target (the slew limit less SLEW_MARGIN_PCT) on extracted wires, which
-# the global-route estimates of repair_design below can miss
+# the global-route estimates of repair_design below can miss, and buffer nets with many loads, whose
+# slew the new route can change most
 set slew_target [expr {[sta::max_slew_check_limit] * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
-set slow_nets [slow_buffer_nets $slew_target]
+set slow_nets [slow_buffer_nets $slew_target $::env(ECO_SPLIT_LOADS)]
 if {$setup >= -$::env(ECO_SWAP_REACH_PS) && $hold >= 0 && $slew_misses == 0} {
   write_metric eco_buffers 0
   write_db $::env(STAGE_DIR)/buffered.odb

@@ -1,17 +1,20 @@
-# Buffer nets that read slow on extracted parasitics, split in two by location.
+# Buffer nets split in two by location, in the ECO's buffer round.
 #
 # repair_design works on global-route estimates. On P8 those put net4790 (one BUFx8 to 96 gate inputs)
-# under the repair target of 256 ps, while its routed wires, 150 um of M2 and M3, extracted to 0.334 ns
-# at the far loads, over the 0.32 ns limit. Such a net gets a clone of its buffer, driven from the same
-# input: the loads are cut in two at the median of the longer side of their box, and each buffer is put
-# at the centre of its half. The ECO's detailed placement legalises both, and its new route wires them.
+# under the repair target of 256 ps, and the ECO's new route then took its far loads to 0.334 ns, over
+# the 0.32 ns limit; the same route on P12 took a 110-load net to 0.333 ns. A net that reads slow on the
+# extracted wires, or that has more loads than ECO_SPLIT_LOADS, gets a clone of its buffer, driven from
+# the same input. The loads are cut in two at the median of the longer side of their box, and each
+# buffer is put at the centre of its half. The ECO's detailed placement legalises both, and its new
+# route wires them.
 
-# Nets driven by a one-input cell whose worst load slew, at any corner, is over the target
-proc slow_buffer_nets {target_ps} {
+# Data nets driven by a one-input cell, whose worst load slew at any corner is over the target or whose
+# loads are more than the limit
+proc slow_buffer_nets {target_ps max_loads} {
   set nets {}
   foreach net [get_nets *] {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] < 2} {
+    if {[llength $loads] < 2 || [get_property [lindex $loads 0] is_clock]} {
       continue
     }
     set worst 0.0
@@ -21,7 +24,7 @@ proc slow_buffer_nets {target_ps} {
         set worst $slew
       }
     }
-    if {$worst <= $target_ps} {
+    if {$worst <= $target_ps && [llength $loads] <= $max_loads} {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
