@@ -39,7 +39,7 @@ ECO_SPLIT_LOADS := 64
 export ROUTE_SETUP_MARGIN_PS MACRO_HOLD_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT
 export ECO_SPLIT_LOADS ECO_SWAP_REACH_PS MACRO_GATE_CELL ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
 
-.PHONY: scan cts route eco final check-scan check-scan-test
+.PHONY: scan cts route eco slew final check-scan check-scan-test
 
 # Scan stitching
 $(BUILD)/scan/inputs.hash: $(BUILD)/place/inputs.hash FORCE
@@ -89,12 +89,23 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
 	$(PYTHON) flow/stage_report.py eco $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 
+# Threshold swaps for slew on the ECO's routed database, which keep every wire
+$(BUILD)/slew/inputs.hash: $(BUILD)/eco/inputs.hash FORCE
+	$(call stamp,,$< flow/common.tcl flow/extract.tcl flow/eco_slew.tcl $(SDC_FUNC))
+
+$(BUILD)/slew/$(TOP).odb: $(BUILD)/slew/inputs.hash | $(BUILD)/eco/$(TOP).odb
+	rm -f $(@D)/metrics.txt $(@D)/time*.txt
+	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/eco_slew.tcl > $(@D)/slew.log 2>&1 \
+	  || { tail -20 $(@D)/slew.log; exit 1; }
+	$(PYTHON) flow/stage_report.py slew $(@D) > $(@D)/report.txt
+	@cat $(@D)/report.txt
+
 # Final database, netlist, parasitics, abstract and GDS, then one timing model per corner, each
 # written in a session that has only that corner loaded
-$(BUILD)/final/inputs.hash: $(BUILD)/eco/inputs.hash FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/slew/inputs.hash FORCE
 	$(call stamp,$(GDS_FILES) $(GDS_ALLOW_EMPTY) $(SCAN_CLOCKS) $(SCAN_CHAIN_MAX),$< flow/final.tcl flow/extract.tcl scripts/check_scan.py)
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.hash | $(BUILD)/eco/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.hash | $(BUILD)/slew/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt
 	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
@@ -122,6 +133,7 @@ scan: $(BUILD)/scan/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
+slew: $(BUILD)/slew/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 
 # Scan chains on the stitched database

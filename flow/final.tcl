@@ -34,7 +34,7 @@ if {[info exists ::env(MODEL_CORNER)]} {
 
 source flow/common.tcl
 source flow/extract.tcl
-read_db $build/eco/$top.odb
+read_db $build/slew/$top.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_flow_rc
