@@ -91,12 +91,14 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
 
 # Threshold swaps for slew on the ECO's routed database, which keep every wire
 $(BUILD)/slew/inputs.hash: $(BUILD)/eco/inputs.hash FORCE
-	$(call stamp,,$< flow/common.tcl flow/extract.tcl flow/eco_slew.tcl $(SDC_FUNC))
+	$(call stamp,,$< flow/common.tcl flow/extract.tcl flow/eco_slew.tcl flow/eco_apply.py $(SDC_FUNC))
 
 $(BUILD)/slew/$(TOP).odb: $(BUILD)/slew/inputs.hash | $(BUILD)/eco/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt
 	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/eco_slew.tcl > $(@D)/slew.log 2>&1 \
 	  || { tail -20 $(@D)/slew.log; exit 1; }
+	$(OPENROAD_PYTHON) flow/eco_apply.py $(BUILD)/eco/$(TOP).odb $(@D)/swapped.odb $@ > $(@D)/eco_apply.log 2>&1 \
+	  || { tail -5 $(@D)/eco_apply.log; exit 1; }
 	$(PYTHON) flow/stage_report.py slew $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 

@@ -51,10 +51,6 @@ write_metric slew_setup_wns_slow_ps [format %.1f [worst_slack -max -corner slow]
 write_metric slew_hold_wns_fast_ps [format %.1f [worst_slack -min -corner fast]]
 report_check_types -max_slew -max_capacitance -violators
 
-# The routed wires must all be there
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    error "[$net getName] lost its wires"
-  }
-}
-write_db $::env(STAGE_DIR)/$top.odb
+# Extraction drops the router's patches from this session's wires, so flow/eco_apply.py carries the
+# swaps over to the ECO's routed database
+write_db $::env(STAGE_DIR)/swapped.odb
