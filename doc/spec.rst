@@ -953,6 +953,20 @@ keeps every wire. That is the case when setup misses by at most 10 ps (P7's
 swaps recovered 14 ps) and hold, slew and capacitance are met. Otherwise it
 first adds buffers and routes every signal net again from the kept guides.
 
+Before that repair, buffer nets are split in two at the median of their
+loads, with a clone of the buffer driven from the same input, and each buffer
+is placed at the centre of its half. A net is split when its slowest load
+reads over 256 ps on the extracted routed wires (the 0.32 ns limit less the
+20% margin), which the global-route estimates of ``repair_design`` can pass,
+or when it has more than 64 loads. The second rule exists because the ECO's
+new route moves the slew of large nets a long way. P8's ``net4790`` (one BUFx8
+to 96 gates) read 190 ps on the routed wires and 0.334 ns after that route,
+and P12's ``net4075`` (110 loads) went from 252 ps to 0.333 ns. A smaller net
+that comes out slow only after the route is not split. A slew stage after
+the ECO then gives the driver of any net still over the limit its SLVT twin,
+which keeps every wire (one swap on P15, where two split buffers had loaded
+their source net to 323.9 ps).
+
 The ECO and the final stage read the constraints again once the extracted
 parasitics are in. The port budgets count from the registers' mean clock
 arrival as the SDC finds it when read, and found on estimated wires it sat

@@ -3,7 +3,8 @@ Runs
 ====
 
 Each row is one run of the flow at 909 ps, from a clean build folder at four threads up to P7 and at eight
-threads from P8. P9 and P10 start from P8's routed and final databases. Slack is in ps at the slow corner
+threads from P8. P9 to P11 start from P8's routed or final databases. P12 is ``make signoff`` from a
+clean checkout, and P13 to P15 continue in the same build folder from P12's routed database. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -124,3 +125,53 @@ beside this table.
      - 0 (router, as in P8)
      - as P8, 56.4%
      - `P8 to P10: timing closure <p8-p10-closure.rst>`_
+   * - P11
+     - ``655559a`` (ECO only, on P8's routed database)
+     - final; sign-off stopped at its structure check
+     - not valid (96 loads left undriven)
+     - not valid
+     - not valid
+     - 0
+     - 0 (router)
+     - not read
+     - `P11 to P15: buffer nets split in the ECO <p11-p15-slew-split.rst>`_
+   * - P12
+     - ``bc09e8b``, clean checkout, 2 h 20 min at eight threads
+     - whole sign-off, recorded
+     - -5.1 (sign-off, 1 endpoint)
+     - -5.1
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 8,255.4 (sign-off's cell area), 56.5%
+     - `P11 to P15: buffer nets split in the ECO <p11-p15-slew-split.rst>`_
+   * - P13
+     - ``b60f549`` (ECO on P12's routed database)
+     - final; sign-off stopped after 13 checks
+     - +18.9 (flow, extracted; sign-off slack passed)
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 56.5%, 53,705 cells
+     - `P11 to P15: buffer nets split in the ECO <p11-p15-slew-split.rst>`_
+   * - P14
+     - ``0ddf905`` (slew stage on P13's database)
+     - final; sign-off stopped at its LVS check
+     - +18.9 (flow, extracted)
+     - 0
+     - +3.3
+     - 0
+     - 6 shapes missing from the GDS
+     - 56.5%
+     - `P11 to P15: buffer nets split in the ECO <p11-p15-slew-split.rst>`_
+   * - P15
+     - ``0b40b0c`` (slew stage on P13's database)
+     - whole sign-off, recorded
+     - +21.1 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 8,259.5 (sign-off's cell area), 56.53%
+     - `P11 to P15: buffer nets split in the ECO <p11-p15-slew-split.rst>`_

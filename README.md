@@ -7,14 +7,16 @@ four per-warp context banks, which drain to the register file four lanes a beat.
 behind an AHB-Lite subordinate on the 400 MHz fabric clock. It is hardened as one flat ASAP7 macro,
 `todorokite_trs`, at 1.10 GHz, with 20 staging entries and five register-file macros.
 
-![Routed layout, run P8](runs/p8-routed.png)
+![Routed layout, run P15](runs/p15-routed.png)
 
-**Status: not signed off.** P8 (commit `bd3c488`, RTL frozen at `f082466`) is the first whole sign-off
-at the fixed outline, recorded in `runs/signoff.csv`. It passed every check but two: setup missed by
-0.28 ps on one endpoint (`drn_ready` into the drain head) and 19 gate inputs exceed the 0.32 ns slew
-limit by up to 14 ps. Hold, routing, DRC, LVS, IR drop, equivalence, crossings, coverage and mutants
-pass. P10 is P8's layout after the ECO's threshold-swap round (5 swaps): sign-off's slack check passes
-on it at +3.3 ps setup and +3.8 ps hold. The slew miss stands in `signoff/pending`.
+**Status: not signed off.** P15 (commit `0b40b0c`, RTL frozen at `f082466`) passes every check of
+`signoff run`: setup +21.1 ps at SS, hold +3.3 ps at FF, no slew, capacitance, routing,
+DRC or LVS violation. Its run failed only on a pending row that had gone stale (the slew row, now
+removed). One own check misses: utilization reads 56.53% of the core against the
+allowed 55.5% to 56.5%. P15 did not come from one clean invocation. P12 was `make signoff` from a
+clean checkout of `bc09e8b` (2 h 20 min at eight threads), and P13 to P15 ran the later ECO, slew,
+final and sign-off stages again in that build folder, so the rest of P15's layout is P12's. That clone sat outside the
+project's usual place, so sign-off's lock check had no lock to compare there.
 
 ## Targets and results
 
@@ -22,42 +24,46 @@ Figures come from the run named. Runs are listed in [runs/README.rst](runs/READM
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 909 ps, slack at least 0 | +3.3 ps (sign-off slack check); -0.28 ps on 1 of 20,306 endpoints before the swaps (whole sign-off) | P10, P8 |
-| Hold at FF | slack at least 0 | +3.8 ps (sign-off, register-file paths are estimates) | P8, P10 |
-| Fabric clock, 400 MHz | 2.5 ns | met (sign-off) | P8 |
-| Scan shift, 200 MHz | 5 ns | setup +2.46 ns at SS, hold +3.8 ps at FF (sign-off) | P8 |
-| Throughput, 32-lane warp accepted | at most 16 cycles | 16 (`warp_accept_cycles`) | sign-off bench, P8 |
-| Drain of a 32-lane warp | at most 8 beats | 8 (`drain_cycles`) | sign-off bench, P8 |
-| Return to context bank | at most 4 cycles | 3 edges, RTL assertion held in every bench run | sign-off bench, P8 |
-| SLVT share of cells | at most 28% | 1.97% of 53,527 cells (own check) | P8 |
-| Utilization | 56% of the core | 56.4% (own check and sign-off) | P8 |
+| Core clock, setup at SS | 909 ps, slack at least 0 | +21.1 ps (sign-off) | P15 |
+| Hold at FF | slack at least 0 | +3.3 ps (sign-off, register-file paths are estimates) | P15 |
+| Fabric clock, 400 MHz | 2.5 ns | met (sign-off) | P15 |
+| Scan shift, 200 MHz | 5 ns | setup +2.47 ns at SS, hold +3.3 ps at FF (sign-off) | P15 |
+| Slew and capacitance | library limits (0.32 ns) | no pin over (sign-off) | P15 |
+| Throughput, 32-lane warp accepted | at most 16 cycles | 16 (`warp_accept_cycles`) | sign-off bench, P15 |
+| Drain of a 32-lane warp | at most 8 beats | 8 (`drain_cycles`) | sign-off bench, P15 |
+| Return to context bank | at most 4 cycles | 3 edges, RTL assertion held in every bench run | sign-off bench, P15 |
+| SLVT share of cells | at most 28% | 2.41% of 53,705 cells (own check) | P15 |
+| Utilization | 56% of the core | 56.53% (sign-off's figure), over the own check's 56.5% ceiling | P15 |
 | Outline | 1.3 : 1, fixed at freeze | 154.440 x 118.800 um die, 18,347.5 um² | from P5 |
-| Static IR drop | 2% per rail | 0.80% (5.6 mV, sign-off, estimate: SRAM power from Liberty and the sheet's 1.5 mW) | P8 |
-| Power at TT, workload | reported | 54.8 mW, 19.9 mW of it in the macros (sign-off, estimate) | P8 |
-| Routing and DRC | no violation | 0 router, 0 deck violations (sign-off) | P8 |
-| LVS | clean | pass (sign-off) | P8 |
-| Staging-file clock gates | one per entry | 20 entries, 20 gates (own check on the final database) | P8 |
-| Scan shift simulation | every chain | 21 of 21 chains (own check on the final netlist) | P8 |
-| Placed standard cells | about 50,000 | 53,527 (taps and fill apart) | P8 |
-| Coverage | 90% lines and branches | 100% and 100% (sign-off) | P8 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (sign-off) | P8 |
+| Static IR drop | 2% per rail | 0.79% (5.6 mV, sign-off, estimate: SRAM power from Liberty and the sheet's 1.5 mW) | P15 |
+| Power at TT, workload | reported | 54.9 mW, 19.9 mW of it in the macros (sign-off, estimate) | P15 |
+| Routing and DRC | no violation | 0 router, 0 deck violations (sign-off) | P15 |
+| LVS | clean | pass (sign-off) | P15 |
+| Staging-file clock gates | one per entry | 20 entries, 20 gates (own check on the final database) | P15 |
+| Scan shift simulation | every chain | 21 of 21 chains (own check on the final netlist) | P15 |
+| Placed standard cells | about 50,000 | 53,705 (taps and fill apart) | P15 |
+| Coverage | 90% lines and branches | 100% and 100% (sign-off) | P15 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (sign-off) | P15 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table, the reference model, the RTL (frozen), the
-testbench, constraints by mode, the flow to GDS with scan, clock tree, routing and final views, the
-fixed outline, coverage, mutants, the scan shift simulation and the own checks with their failure
-tests, and a whole sign-off in both modes at the fixed outline (P8), recorded in `runs/signoff.csv`.
+testbench, constraints by mode, the flow to GDS with scan, clock tree, routing, ECO and final views,
+the fixed outline, coverage, mutants, the scan shift simulation and the own checks with their failure
+tests. `make signoff` has run from a clean checkout in one invocation (P12, 2 h 20 min at eight
+threads, 23.9 GB peak), and every check of `signoff run` passes on P15, recorded in `runs/signoff.csv`.
 
-Open: the slew miss (19 gate inputs up to 14 ps over 0.32 ns, the far loads of one 96-load net),
-which needs that net split into a tree before the detailed route; P9's fanout limit built buffer
-chains instead (setup -66.7 ps) and was taken out. P10's closure rests on the swap round run by hand
-on P8's ECO output, so a run of the committed ECO from the routed database is still to come. Also open
-is `make signoff` from a clean checkout in one invocation, with its wall time. P8 ran every stage from
-an empty build folder at eight threads, in two invocations across two commits (synthesis to clock tree
-25 min, route 64.5 min, ECO 51.5 min, final 3 min), and its sign-off took 15.1 min at twelve threads.
-Two mutants survive (28 in the gradient width sum, 105 in the counter crossing); both are argued
-unreachable at the specified clocks and are listed here as not caught.
+Open:
+
+- Utilization of the final layout, 56.53% on P15 against the allowed 55.5% to 56.5%, listed in `signoff/pending`. The ECO's repair
+  and split buffers put the cell area a few um² over the ceiling.
+- P15 is not yet one clean invocation. A `make signoff` from a clean checkout of the present flow
+  has still to give the same result.
+- Synthesis does not repeat from run to run with Yosys 0.69: two runs on the same inputs gave
+  netlists with the same statistics and a different order of nets, so each clean build is a new
+  layout (P12's placement differed from P8's).
+- Two mutants survive (28 in the gradient width sum, 105 in the counter crossing); both are argued
+  unreachable at the specified clocks and are listed here as not caught.
 
 ## Using the repository
 
@@ -73,4 +79,4 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 | `make signoff` | Rebuilds to GDS, then runs `signoff run signoff/todorokite_trs.toml` and the own checks (utilization, Vt mix, gating, four-state reset, scan shift); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` should be a link to a folder outside the checkout. A stage reruns when the content of its inputs
-changes. Runs use four threads unless `NUM_THREADS` is given, and repeat exactly at a fixed count.
+changes. Runs use four threads unless `NUM_THREADS` is given. Synthesis does not repeat exactly from run to run (see above).
