@@ -101,3 +101,8 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 1217.2
+
+# Outline fixed at RTL freeze from 56% utilization in a 1.3 : 1 rectangle: 154.440 x 118.800 um
+[[goal]]
+figure = "die_area_um2"
+max = 18347.5
