@@ -68,10 +68,14 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(DFF_LIB)] {
 abc -D $::env(CLOCK_PERIOD_PS) {*}$liberty {*}$dont_use -constr $constraints
 
 # Netlist clean-up
+# splitnets makes its new wires in the order of their old wires' addresses, which changes from run to
+# run. Sorting the design by name before anything is numbered makes the netlist repeat.
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
 insbuf -buf {*}$::env(BUFFER_CELL)
+sort
 yosys rename -enumerate
 check -assert -mapped
 
