@@ -24,9 +24,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
-# Shift mode holds scan enable high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -50,6 +47,13 @@ set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[20]}]
+
+# Scan enable is left free and timed as data, because the tester changes it between the last shift
+# edge and capture, and it must settle at every scan flop and clock gate within one shift cycle. It is
+# timed against clk. Its loads on hclk, the flops of chain 20, take the crossing bound
+# below for setup and have no hold check.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Functional ports, held by the tester during shift
 set core_inputs [get_ports {hit_valid hit_lane_vld[*] hit_eow[*] hit_data[*] drn_ready msg_ready ret_valid ret_tag[*] ret_data[*] rst_n}]

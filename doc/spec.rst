@@ -41,7 +41,8 @@ Clocks and modes
        their side of the crossings.
 
 The functional mode ``func`` runs both clocks at speed. The scan shift mode
-``shift`` runs both clocks at 200 MHz with ``scan_en`` high. The constraints
+``shift`` runs both clocks at 200 MHz. Its constraints leave ``scan_en`` free, so
+that its change at the end of shift is timed like data. The constraints
 keep the clock names ``clk`` and ``hclk`` in both modes. The core period is
 never scaled in the flow, so every run from the first synthesis uses 909 ps.
 
@@ -751,9 +752,21 @@ Scan uses muxed flops (``SDFH*``), swapped in and stitched by location by the
 project's OpenDB scripts. Chains never mix clocks. Chains 0 to 19
 (``scan_in[19:0]``, ``scan_out[19:0]``) are on ``clk`` and chain 20 is on
 ``hclk``, each under about 500 flops. About 9,600 flops are on ``clk``, so
-sixteen chains would hold about 600 each, and we use twenty. In shift mode ``scan_en`` is high, every
+sixteen chains would hold about 600 each, and we use twenty. While shifting, ``scan_en`` is high, every
 clock gate is open through its test enable, and both clocks run at 5 ns. No
-chain ends on a synchronizer's first stage. The macros are not scanned. In the
+chain ends on a synchronizer's first stage.
+
+The tester changes ``scan_en`` between the last shift edge and capture, so it
+must reach all of about 10,000 scan flops and clock gates within one 5 ns
+cycle. The ``shift`` constraints time it from the tester's budget (2.0 ns input
+delay, 0 ns hold) to every ``SE`` pin, at SS for setup and at FF for hold, and
+the flow repairs hold on these paths with the functional ones after the clock
+tree. Placement gives ``scan_en`` a buffer tree of its own. The loads are split
+by recursive bisection into equal groups of at most 32, each driven by a
+``BUFx4`` at its centre, the leaf buffers likewise into groups of at most 12
+under a ``BUFx8``, and those into groups of at most 6 under a ``BUFx12``. Left
+to the placer's own repair, the net became a chain of 670 buffers, 45 deep
+(P15), with 2.3 ns of delay at SS and 95 um² of cells. The macros are not scanned. In the
 RTL the scan ports are present with ``scan_out`` tied low.
 
 

@@ -7,8 +7,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7*}
 
 # Slew, capacitance and fanout, the new scan nets included. scan_en is freed from its case
-# analysis for this step alone, because repair skips a constant net and would leave it with all
-# 9,400 scan flops on one wire. The SDC is read again after the tree and holds it constant.
+# analysis, because repair skips a constant net.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
@@ -44,9 +43,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 write_db $::env(STAGE_DIR)/tree.odb
 
-# Propagated clocks: the SDC moves the port budgets onto the tree once this is set
+# Propagated clocks: the SDC moves the port budgets onto the tree once this is set. scan_en stays
+# free, so that hold repair also covers its paths to the scan flops and clock gates.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_flow_sdc
 estimate_parasitics -placement
 
 # Gated branches. The tree builder leaves the registers behind a clock gate 20 to 30 ps ahead of
