@@ -82,8 +82,9 @@ reason = "snapshot held on clk until the request falls; the read data is loaded 
 # Port bits that the interface specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]", "ahb_hwdata[*]"]
-reason = "every access is a 32-bit word access at a word address, NONSEQ and SEQ are taken alike, and the registers hold at most 8 bits"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]",
+  "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a 32-bit word access at a word address, NONSEQ and SEQ are taken alike, and the registers hold at most 8 bits, so write data bits 31 to 8 are unused"
 
 [[allow]]
 what = "unread_input"
