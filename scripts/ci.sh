@@ -32,8 +32,11 @@ for unit in grad_lane forward return control; do
   step "unit $unit" env BUILD_DIR="$build/unit/$unit" bash "tests/unit/run_$unit.sh"
 done
 
-# Sign-off tool: lock, design description, testbench and mutants
-step "signoff bench" signoff run signoff/todorokite_trs.toml --only lock,design,bench,mutants \
+# Mutant 28 of the gradient width sum, proved equivalent at the lane's width
+step "formal width sum" env BUILD_DIR="$build/formal/width_sum" bash tests/formal/run_width_sum.sh
+
+# Sign-off tool: lock, design description, testbench, coverage and mutants
+step "signoff bench" signoff run signoff/todorokite_trs.toml --only lock,design,bench,coverage,mutants \
   -j "$threads" --out "$build/signoff/ci"
 
 # Flow through global placement, then constraints, taps and floorplan targets on that database

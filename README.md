@@ -62,8 +62,11 @@ Open:
 - Synthesis does not repeat from run to run with Yosys 0.69: two runs on the same inputs gave
   netlists with the same statistics and a different order of nets, so each clean build is a new
   layout (P12's placement differed from P8's).
-- Two mutants survive (28 in the gradient width sum, 105 in the counter crossing); both are argued
-  unreachable at the specified clocks and are listed here as not caught.
+- Two mutants survive and are listed here as not caught. Mutant 28 (the width sum's `count2[7]`
+  stuck at 0) is proved by a formal test in CI to leave the cone width unchanged for every lane
+  input, so no bench can catch it. Its literal case does occur, on a carry out of the sum, where
+  the rounding ignores the zero count. Mutant 105 (in the counter crossing) is argued unreachable
+  at the specified clocks, with no run behind the argument.
 
 ## Using the repository
 
