@@ -173,3 +173,61 @@ The same review found these budgets sound as planned: the macro row against
 the die, the pins per edge on M4 and M6, the port budgets, the lane-origin
 read to the farthest bank (about 65 um, about 330 ps), the 16-to-1 read trees,
 SRAM hold at the fast corner and the scan chains at 200 MHz.
+
+
+Review of the landed design
+===========================
+
+A review of what had landed by P15 found these faults. Each is fixed at its
+cause, and the last column names the run or test that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 41 8 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Both modes held ``scan_en`` by case analysis, so its paths to about
+       10,000 scan flops and clock gates were timed in neither mode, though
+       it must settle within one 5 ns shift cycle. Placement had strung the
+       net on a chain of 670 buffers, 45 deep, with 2.3 ns of delay at SS
+       (P15).
+     - high
+     - The ``shift`` constraints leave ``scan_en`` free with the tester's
+       budget (2.0 ns, 0 ns hold), timed against ``clk``. Placement builds a
+       four-level buffer tree for it, and hold repair after the clock tree
+       covers its paths. The 89 flops of chain 20 on ``hclk`` take the
+       crossing bound for setup and have no hold check.
+     - P16 sign-off, ``shift`` mode
+   * - R3-2
+     - The unread-input allowance named ``ahb_hwdata[*]``, which also
+       excused bits 7 to 0 that the registers read, so a lost write-data bit
+       would have passed.
+     - medium
+     - The allowance names bits 31 to 8 alone.
+     - P16 sign-off, structure
+   * - R3-3
+     - Coverage was required in CI from RTL freeze, and CI left it out.
+     - medium
+     - CI's sign-off step runs coverage with the bench and mutants.
+     - CI
+   * - R3-4
+     - Surviving mutant 28 (``count2[7]`` of the width sum stuck at 0) was
+       called unreachable on the strength of a proof that was not in the
+       repository.
+     - low
+     - A formal test in CI proves that the mutant never changes the cone
+       width at the hit, over every lane input, and shows that its literal
+       case is reachable (on a carry out of the sum) and that the proof fails
+       with the adder's inputs left free.
+     - CI, ``formal width sum``
+   * - R3-5
+     - Utilization of the final layout was 56.53% against the specification's
+       56% with the allowed 55.5% to 56.5% (P15).
+     - medium
+     - The scan enable tree of R3-1 takes 38 um² of buffers in place of 95.
+     - P16 own check
