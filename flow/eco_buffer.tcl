@@ -26,9 +26,12 @@ write_metric routed_slew_cap_misses $slew_misses
 # slew the new route can change most
 set slew_target [expr {[sta::max_slew_check_limit] * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
 set slow_nets [slow_buffer_nets $slew_target $::env(ECO_SPLIT_LOADS)]
+
+# The routed database is copied rather than written from this session, because extraction drops the
+# router's patches from the wires (P16).
 if {$setup >= -$::env(ECO_SWAP_REACH_PS) && $hold >= 0 && $slew_misses == 0} {
   write_metric eco_buffers 0
-  write_db $::env(STAGE_DIR)/buffered.odb
+  file copy -force $build/route/$top.odb $::env(STAGE_DIR)/buffered.odb
   exit
 }
 
