@@ -38,7 +38,7 @@ MACROS := fakeregfile_64x64 fakeregfile_128x64
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# Liberty by corner (SS 0.63 V 100 C, FF 0.77 V 25 C)
+# Liberty by corner (SS 0.63 V 100 C, FF 0.77 V 0 C)
 corner_libs = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)

@@ -711,7 +711,7 @@ query.
      - Outputs
    * - West
      - ``drn_*`` on the upper part, ``hit_*`` on the lower part
-     - 407
+     - 406
      - 269
    * - East
      - ``ret_*`` on the upper part, ``msg_*`` on the lower part
@@ -719,8 +719,8 @@ query.
      - 348
    * - South
      - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
-     - 70
-     - 51
+     - 74
+     - 55
    * - North
      - none
      - 0

@@ -3,7 +3,7 @@ set_thread_count $::env(NUM_THREADS)
 set top $::env(TOP)
 set build $::env(BUILD)
 
-# Two corners: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold. Cell Liberty is read first,
+# Two corners: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold. Cell Liberty is read first,
 # so that the session's units are its ps and fF.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
