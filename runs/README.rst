@@ -4,7 +4,9 @@ Runs
 
 Each row is one run of the flow at 909 ps, from a clean build folder at four threads up to P7 and at eight
 threads from P8. P9 to P11 start from P8's routed or final databases. P12 is ``make signoff`` from a
-clean checkout, and P13 to P15 continue in the same build folder from P12's routed database. Slack is in ps at the slow corner
+clean checkout, and P13 to P15 continue in the same build folder from P12's routed database. P16 and P17
+are ``make signoff`` from fresh clones beside the project's checkout, and the repeat row is a second build
+of P16's flow through its first global route. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -175,3 +177,33 @@ beside this table.
      - 0
      - 8,259.5 (sign-off's cell area), 56.53%
      - `P11 to P15: buffer nets split in the ECO <p11-p15-slew-split.rst>`_
+   * - Repeat
+     - ``ab29142``
+     - first global route; stopped there
+     - +15.7 (global route)
+     - 0
+     - +1.0
+     - 0
+     - not routed
+     - equal to P16 at every stage
+     - `P16 and P17: clean runs of a flow that repeats <p16-p17-clean-runs.rst>`_
+   * - P16
+     - ``ab29142``
+     - whole sign-off; failed routing, DRC and LVS (ECO database without patches)
+     - +28.3 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 8 shapes missing from the GDS
+     - 8,182.6 (sign-off's cell area), 56.07%
+     - `P16 and P17: clean runs of a flow that repeats <p16-p17-clean-runs.rst>`_
+   * - P17
+     - ``f3f8c22``
+     - whole sign-off, recorded; SIGNOFF PASS and every own check
+     - +28.3 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     - 8,182.6 (sign-off's cell area), 56.07%
+     - `P16 and P17: clean runs of a flow that repeats <p16-p17-clean-runs.rst>`_
