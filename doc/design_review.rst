@@ -202,14 +202,14 @@ cause, and the last column names the run or test that shows the fix.
        four-level buffer tree for it, and hold repair after the clock tree
        covers its paths. The 89 flops of chain 20 on ``hclk`` take the
        crossing bound for setup and have no hold check.
-     - P16 sign-off, ``shift`` mode
+     - P17 sign-off, ``shift`` mode
    * - R3-2
      - The unread-input allowance named ``ahb_hwdata[*]``, which also
        excused bits 7 to 0 that the registers read, so a lost write-data bit
        would have passed.
      - medium
      - The allowance names bits 31 to 8 alone.
-     - P16 sign-off, structure
+     - P17 sign-off, structure
    * - R3-3
      - Coverage was required in CI from RTL freeze, and CI left it out.
      - medium
@@ -230,4 +230,4 @@ cause, and the last column names the run or test that shows the fix.
        56% with the allowed 55.5% to 56.5% (P15).
      - medium
      - The scan enable tree of R3-1 takes 38 um² of buffers in place of 95.
-     - P16 own check
+     - P17 own check (56.1%)
