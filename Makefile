@@ -203,3 +203,5 @@ ci:
 include flow/backend.mk
 include flow/checks.mk
 include flow/scan_shift.mk
+include flow/views.mk
+include flow/views_check.mk

@@ -95,3 +95,16 @@ reason = "sign bit of |n.d| in each lane, which the gradient ignores"
 what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the subordinate never gives an error response, so ahb_hresp is always OKAY"
+
+# Hand-off views, made again by make views from the final database
+[[rebuilt]]
+committed = "views/todorokite_trs.lef"
+built = "build/views/todorokite_trs.lef"
+
+[[rebuilt]]
+committed = "views/todorokite_trs_ss.lib"
+built = "build/views/todorokite_trs_ss.lib"
+
+[[rebuilt]]
+committed = "views/todorokite_trs_ff.lib"
+built = "build/views/todorokite_trs_ff.lib"

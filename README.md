@@ -13,7 +13,7 @@ behind an AHB-Lite subordinate on the 400 MHz fabric clock. It is hardened as on
 `f3f8c22` (RTL frozen at `f082466`) from a fresh clone with an empty build folder, in one invocation
 of 1 h 39 min. Sign-off gave SIGNOFF PASS against the locked limits, the die-area goal included, and
 every own check passed. Figures below are P17's unless a row names another run, and
-`runs/signoff.csv` holds its recorded figures. The hand-off views and release 1.0 are still open.
+`runs/signoff.csv` holds its recorded figures. Release 1.0 is still open.
 
 ## Targets and results
 
@@ -56,7 +56,13 @@ databases through the first global route.
 
 Open:
 
-- The hand-off views (`make views`), their check, the integration notes and release 1.0.
+- Release 1.0. `make views` builds the hand-off views (GDS, LEF, netlists with and without supplies,
+  SPEF at both corners, stand-alone SDC by mode and corner, Liberty models at SS and FF), and
+  `make check-views` passed all 70 items on P17's final database (views built after P17, not by it).
+  `views/` holds P17's LEF and Liberty models, which sign-off's rebuilt check compares with every
+  rebuild. No whole run has yet built the views inside `make signoff`. Because the detailed route
+  does not repeat exactly, a rebuild may not equal the committed views; the release run will show it.
+  doc/integration.rst still quotes P15 for most figures.
 - The detailed route does not repeat exactly at eight threads: 1,715 of 53,458 nets were routed
   differently in P16 and P17, with the same violation count (0) and the same extracted setup slack.
 - Hold at FF is +1.5 ps on P17, below P15's +3.3 ps. The ECO adds hold buffers only on a miss,
@@ -82,7 +88,8 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 | `make ci` | The test command: model tests, document markup, unit testbenches, the formal test of mutant 28, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
 | `make check-floorplan` | Utilization, aspect, pin edges, macro placement and layers on the placed database |
-| `make signoff` | Rebuilds to GDS, then runs `signoff run signoff/todorokite_trs.toml` and the own checks (utilization, Vt mix, gating, four-state reset, scan shift); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | Hand-off views of the final database into `build/views/`; `make check-views` holds them to each other and to the flat block's timing, and `make clock-report` gives insertion delay and skew |
+| `make signoff` | Rebuilds to GDS and the views, then runs `signoff run signoff/todorokite_trs.toml` and the own checks (utilization, Vt mix, gating, four-state reset, scan shift); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` should be a link to a folder outside the checkout. A stage reruns when the content of its inputs
 changes. Runs use four threads unless `NUM_THREADS` is given. At a fixed thread count every stage up to the global route repeats exactly (see above).
