@@ -88,6 +88,9 @@ check-own-test: check-vt-test check-gating-test check-fourstate-test check-scan-
 # Sign-off: the command on the final views, then every own check. Each runs whatever failed before.
 OWN_CHECKS := check-final-layout check-vt check-gating check-fourstate check-scan-shift
 
+# Reports for the hand-off that sign-off doesn't give. One that can't be made fails the run.
+SIGNOFF_REPORTS :=
+
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -95,7 +98,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/$(TOP).odb
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(SIGNOFF_REPORTS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -21,6 +21,10 @@ export CHECK_VIEWS_TOLERANCE_PS CHECK_VIEWS_SDC_TOLERANCE_PS
 
 .PHONY: check-views check-views-test clock-report
 
+# make signoff runs the check of the views, and the clock report that the integration notes quote
+OWN_CHECKS += check-views
+SIGNOFF_REPORTS += clock-report
+
 check-views: $(VIEWS_FILES) $(VIEWS_DB)
 	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DB) $(BUILD)/check_views
 
