@@ -4,8 +4,15 @@ NUM_THREADS ?= 4
 TOP := todorokite_trs
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-OPENROAD = env STAGE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_THREADS) -exit
-OPENROAD_PYTHON = env STAGE_DIR=$(@D) openroad -python -exit
+# OpenROAD runs with address-space randomization off, so that a process meets the same heap
+# addresses in every run. The detailed routes of P16 and P17, made at the end of the route stage's
+# session, parted in the router's first iteration although their inputs were equal. Three routes of
+# one database, each in a process of its own (two with randomization off, one with it on), wrote the
+# same DEF after two iterations, so the route now runs alone (flow/detail_route.tcl), and
+# randomization stays off as a second guard. Where the kernel refuses it, OpenROAD runs as it is.
+NO_ASLR := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo setarch $$(uname -m) -R)
+OPENROAD = env STAGE_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(NO_ASLR) openroad -no_init -threads $(NUM_THREADS) -exit
+OPENROAD_PYTHON = env STAGE_DIR=$(@D) $(NO_ASLR) openroad -python -exit
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR ?= /tmp

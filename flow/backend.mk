@@ -63,25 +63,34 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.hash | $(BUILD)/scan/$(TOP).odb
 	$(PYTHON) flow/stage_report.py cts $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 
-# Global route, antennas, fill and detailed route
+# Global route, antennas and fill, then the detailed route in a process of its own
 $(BUILD)/route/inputs.hash: $(BUILD)/cts/inputs.hash FORCE
-	$(call stamp,$(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(ROUTE_SETUP_MARGIN_PS) $(MACRO_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(HOLD_MARGIN_PS),$< flow/route.tcl)
+	$(call stamp,$(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(ROUTE_SETUP_MARGIN_PS) $(MACRO_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(HOLD_MARGIN_PS),$< flow/route.tcl flow/detail_route.tcl)
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.hash | $(BUILD)/cts/$(TOP).odb
-	rm -f $(@D)/metrics.txt $(@D)/time*.txt
+	rm -f $(@D)/metrics.txt $(@D)/time*.txt $(@D)/filled.odb $(@D)/drc.rpt
 	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
+	ROUTE_IN=$(@D)/filled.odb ROUTE_OUT=$@ ROUTE_DRC=$(@D)/drc.rpt ROUTE_METRIC=drc_markers \
+	  /usr/bin/time -v -o $(@D)/time_detail.txt $(OPENROAD) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 \
+	  || { tail -20 $(@D)/detail_route.log; exit 1; }
 	$(PYTHON) flow/stage_report.py route $(@D) > $(@D)/report.txt
 	@cat $(@D)/report.txt
 
 # Timing ECO on the routed database: buffers and a new detailed route where needed, then threshold swaps
 $(BUILD)/eco/inputs.hash: $(BUILD)/route/inputs.hash FORCE
-	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_REACH_PS) $(ECO_SPLIT_LOADS) $(FILL_CELLS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT),$< flow/common.tcl flow/extract.tcl flow/split_nets.tcl flow/eco_buffer.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
+	$(call stamp,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_REACH_PS) $(ECO_SPLIT_LOADS) $(FILL_CELLS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT),$< flow/common.tcl flow/extract.tcl flow/split_nets.tcl flow/eco_buffer.tcl flow/detail_route.tcl flow/eco.tcl flow/eco_apply.py $(SDC_FUNC))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.hash | $(BUILD)/route/$(TOP).odb
-	rm -f $(@D)/metrics.txt $(@D)/time*.txt
+	rm -f $(@D)/metrics.txt $(@D)/time*.txt $(@D)/filled.odb $(@D)/buffered.odb $(@D)/drc.rpt
 	/usr/bin/time -v -o $(@D)/time_buffer.txt $(OPENROAD) flow/eco_buffer.tcl > $(@D)/eco_buffer.log 2>&1 \
 	  || { tail -20 $(@D)/eco_buffer.log; exit 1; }
+	@# The buffer round leaves a filled database to route; without it, the routed one was copied
+	if [ -f $(@D)/filled.odb ]; then \
+	  ROUTE_IN=$(@D)/filled.odb ROUTE_OUT=$(@D)/buffered.odb ROUTE_DRC=$(@D)/drc.rpt ROUTE_METRIC=eco_drc_markers \
+	    /usr/bin/time -v -o $(@D)/time_detail.txt $(OPENROAD) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 \
+	    || { tail -20 $(@D)/detail_route.log; exit 1; }; \
+	fi
 	/usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 	$(OPENROAD_PYTHON) flow/eco_apply.py $(@D)/buffered.odb $(@D)/swapped.odb $@ > $(@D)/eco_apply.log 2>&1 \

@@ -1,4 +1,4 @@
-# Timing ECO with buffers on the routed database, then a detailed route from the kept guides
+# Timing ECO with buffers on the routed database, ahead of a detailed route from the kept guides
 source flow/common.tcl
 source flow/extract.tcl
 source flow/split_nets.tcl
@@ -75,13 +75,6 @@ foreach net [$block getNets] {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1
-write_db $::env(STAGE_DIR)/buffered.odb
 
-set markers 0
-if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
-  set file [open $::env(STAGE_DIR)/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-write_metric eco_drc_markers $markers
+# The detailed route runs in a process of its own (flow/detail_route.tcl), which reads this database
+write_db $::env(STAGE_DIR)/filled.odb

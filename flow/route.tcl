@@ -1,4 +1,4 @@
-# Global route, antennas, fill and detailed route
+# Global route, timing repair on its wires, antennas and fill, ahead of the detailed route
 source flow/common.tcl
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
@@ -49,16 +49,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Detailed route
-detailed_route \
-  -output_drc $::env(STAGE_DIR)/drc.rpt \
-  -verbose 1
-write_db $::env(STAGE_DIR)/$top.odb
-
-set markers 0
-if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
-  set file [open $::env(STAGE_DIR)/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-write_metric drc_markers $markers
+# The detailed route runs in a process of its own (flow/detail_route.tcl), which reads this database
+write_db $::env(STAGE_DIR)/filled.odb

@@ -26,7 +26,7 @@ OWN_CHECKS += check-views
 SIGNOFF_REPORTS += clock-report
 
 check-views: $(VIEWS_FILES) $(VIEWS_DB)
-	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DB) $(BUILD)/check_views
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DB) $(BUILD)/check_views | tee $(BUILD)/check_views.txt
 
 # The check must reject views with one LEF pin renamed, and a model whose clock-to-output arc of
 # ahb_hrdata[0] is 50 ps early at FF. A fault counts as found only if the items that fail beyond
@@ -68,3 +68,12 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
 	done
 	{ cat $(BUILD)/clock_report/slow.txt; tail -n +3 $(BUILD)/clock_report/fast.txt; } > $(BUILD)/clock_report/clock_report.txt
 	@cat $(BUILD)/clock_report/clock_report.txt
+
+# The integration notes' figures, from the build folder of a finished make signoff. FIGURES_RUN names
+# the run and FIGURES_COMMIT the commit that it built.
+FIGURES_RUN ?= $(VIEWS_RUN)
+FIGURES_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py $(BUILD) $(FIGURES_RUN) $(FIGURES_COMMIT) doc/integration_figures.rst
