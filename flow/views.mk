@@ -1,7 +1,9 @@
 # Hand-off views of the hard macro for chip integration, from the final database
 
-# Run label in the headers of the LEF and the Liberty models
-VIEWS_RUN ?= P17
+# Run label in the headers of the LEF and the Liberty models: the run whose views are committed in
+# views/. A rebuild repeats that run's layout and so writes the same files, header included, which
+# sign-off's rebuilt check compares with the committed ones.
+VIEWS_RUN ?= P18
 
 VIEWS_MODES := func shift
 VIEWS_CORNERS := ss ff
