@@ -9,10 +9,11 @@ times it there. The ports, handshakes and register map are given in the
 todorokite-trs interface specification, and the design behind them in the
 todorokite-trs design specification.
 
-Every figure here names the run it comes from. Most are still P15's, the last
-layout measured with these scripts before the block signed off at P17. P17 has
-the same outline, pins and clock structure, and its sign-off figures are in
-the README. Every figure will be renewed from the release run.
+Every figure here names the run it comes from. The tables of power, clocks,
+port slack and scan are written by ``make integration-figures``
+(scripts/integration_figures.py) into doc/integration_figures.rst from the
+build folder of P19, the release run of commit ``458cfbe``. The
+pins and supply stripes are read from the abstract in ``views/``.
 
 
 Placement
@@ -37,8 +38,8 @@ Pins
 
 Signal pins are 0.2 um deep at the die edge. Neighbouring bits of a group
 alternate between the two layers of their edge. The table gives each group's
-span along its edge, pin centre to pin centre, from the P15 abstract. The
-coordinate of every bit is in the LEF.
+span along its edge, pin centre to pin centre, from the abstract in
+``views/``. The coordinate of every bit is in the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -161,44 +162,16 @@ power.
 Power
 =====
 
-Power is the sign-off figure at TT on the testbench's workload run (953.8 ns,
-52.3 nJ). The current assumes the TT supply of 0.70 V and is an average, so
-the parent's analysis must add its own peak factor. The static drop is
-measured inside the block from its M9 supply pins. The block uses 0.79 of the
-2 points that the specification allows each rail, about 40%, and leaves the
-rest to the parent's grid above the pins.
+Power is the sign-off figure at TT on the testbench's workload run. The
+current assumes the TT supply of 0.70 V and is an average, so the parent's
+analysis must add its own peak factor. The static drop is measured inside the
+block from its M9 supply pins. The last row gives the share of the 2 points
+that the specification allows each rail that the block uses; the rest is
+left to the parent's grid above the pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 24 30
-
-   * - Figure
-     - Value
-     - Run
-   * - Power at TT on the workload
-     - 54.9 mW
-     - P15, sign-off, estimate
-   * - of which the register files
-     - 19.9 mW
-     - P15, sign-off, estimate
-   * - of which the clock network
-     - 11.3 mW
-     - P15, sign-off
-   * - of which leakage
-     - 0.74 mW
-     - P15, sign-off
-   * - Average current per rail at 0.70 V
-     - 78 mA
-     - P15, from the power
-   * - Average current per M9 stripe
-     - 5.6 mA
-     - P15, from the power
-   * - Static IR drop inside the block
-     - 5.6 mV, 0.79%
-     - P15, sign-off, estimate
-   * - Share of the 2% limit per rail
-     - 40%
-     - P15, from the drop
+.. include:: integration_figures.rst
+   :start-after: .. figures-power-start
+   :end-before: .. figures-power-end
 
 
 Clocks
@@ -207,11 +180,11 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous to each other. The block carries every
 crossing itself, through two-flop synchronizers or data held under a
 handshake, so the parent needs no phase relation between them and need not
-balance one against the other. The clock pins present 11.3 fF (``clk``) and
-2.7 fF (``hclk``) at SS, and 11.8 fF and 2.9 fF at FF.
+balance one against the other. The last column of the table gives each clock
+pin's capacitance in the Liberty model of that corner.
 
 The table gives the insertion delay from the block's clock pin to the clock
-pins of its flops at the rising edge, on P15's final database with its SPEF.
+pins of its flops at the rising edge, on P19's final database with its SPEF.
 The latencies are nominal, without the on-chip-variation derate of the
 constraints, and leave out the register files and clock gates, which are not
 sinks that the parent balances against. Skew is the largest latency less the
@@ -219,50 +192,9 @@ smallest, over all flops and over the flops on port paths (the first flop
 after each data input and the last before each output). The figures come from
 ``make clock-report``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 10 12 12 12 12 12 20
-
-   * - Corner
-     - Clock
-     - Flops
-     - Min (ps)
-     - Mean (ps)
-     - Max (ps)
-     - Skew (ps)
-     - Port flops, skew (ps)
-   * - SS
-     - ``clk``
-     - 9,861
-     - 213.4
-     - 238.6
-     - 258.7
-     - 45.3
-     - 2,548, 33.4
-   * - SS
-     - ``hclk``
-     - 89
-     - 66.3
-     - 68.0
-     - 71.3
-     - 5.0
-     - 84, 5.0
-   * - FF
-     - ``clk``
-     - 9,861
-     - 127.7
-     - 141.7
-     - 160.6
-     - 32.9
-     - 2,548, 27.0
-   * - FF
-     - ``hclk``
-     - 89
-     - 38.6
-     - 40.8
-     - 44.0
-     - 5.4
-     - 84, 5.4
+.. include:: integration_figures.rst
+   :start-after: .. figures-clocks-start
+   :end-before: .. figures-clocks-end
 
 The parent should take the mean as the block's insertion delay when it
 balances its own registers against the block, because the port budgets count
@@ -374,59 +306,24 @@ the other direction.
 
 In the stand-alone SDCs the arrival is written as a number at each corner, the
 reference register's late arrival for ``-max`` and its early one for ``-min``,
-added to input budgets and taken from output budgets. At SS on P15 the ``clk``
-reference arrives from 249.7 to 286.8 ps, so ``hit_valid`` has an input delay
-of 696.8 ps for setup. These arrivals count from the input of the constraints'
-driving cell, so they include its delay of about 30 ps, which the clock table
-leaves out. The header of each SDC names its reference registers and their
-arrivals.
+added to input budgets and taken from output budgets. These arrivals count
+from the input of the constraints' driving cell, so they include its delay of
+about 30 ps, which the clock table leaves out. The header of each SDC names its
+reference registers and their arrivals.
 
-The flat block's worst slack at these budgets, timed in OpenSTA on P15's final
-netlist and SPEF, shows the margin left inside the block.
+.. include:: integration_figures.rst
+   :start-after: .. figures-reference-start
+   :end-before: .. figures-reference-end
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
 
-   * - Interface (P15, functional mode)
-     - Setup at SS
-     - Hold at FF
-   * - Hit intake inputs
-     - +21.1 ps (``hit_valid``)
-     - +24.4 ps (``hit_data[50]``)
-   * - Hit intake output
-     - +310.5 ps (``hit_ready``)
-     - +61.8 ps (``hit_ready``)
-   * - Drain input
-     - +32.2 ps (``drn_ready``)
-     - +19.2 ps (``drn_ready``)
-   * - Drain outputs
-     - +133.1 ps (``drn_valid``)
-     - +51.4 ps (``drn_data[122]``)
-   * - Sampler message input
-     - +26.9 ps (``msg_ready``)
-     - +12.9 ps (``msg_ready``)
-   * - Sampler message outputs
-     - +292.1 ps (``msg_handle[13]``)
-     - +42.9 ps (``msg_v[41]``)
-   * - Sampler return inputs
-     - +82.0 ps (``ret_tag[4]``)
-     - +6.4 ps (``ret_data[250]``)
-   * - AHB inputs
-     - +720.5 ps (``ahb_hwrite``)
-     - +10.4 ps (``ahb_haddr[3]``)
-   * - AHB outputs
-     - +949.2 ps (``ahb_hreadyout``)
-     - +49.3 ps (``ahb_hrdata[0]``)
-   * - Scan inputs
-     - +155.2 ps (``scan_in[17]``)
-     - +8.6 ps (``scan_in[2]``)
-   * - Scan outputs
-     - +176.5 ps (``scan_out[1]``)
-     - +44.3 ps (``scan_out[19]``)
-   * - Resets
-     - +225.9 ps (``rst_n``)
-     - +23.0 ps (``rst_n``)
+The flat block's worst slack at these budgets, timed by the view check in
+OpenSTA on P19's final netlist and SPEF, shows the margin left inside the
+block. The Liberty models give the same slack in a parent within the view
+check's tolerance of 10 ps.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures-ports-start
+   :end-before: .. figures-ports-end
 
 
 Modes and views
@@ -458,7 +355,7 @@ hold uncertainty. Every path between the clocks is bounded by one core period
        connections for the parent's LVS.
    * - ``todorokite_trs.max.spef``, ``todorokite_trs.min.spef``
      - OpenRCX with the kit's extraction rules. These have one RC corner, so
-       on P15 both files hold the same extraction.
+       both files hold the same extraction.
    * - ``todorokite_trs.func.ss.sdc`` and the three others
      - The project's constraints of each mode, read on the final layout at
        each corner, with the reference arrivals written as numbers so that
@@ -486,52 +383,19 @@ are not scanned. In shift mode ``scan_en`` is high, every clock gate is open
 through its test enable, and both clocks run at 200 MHz. An inverting chain
 gives out the complement of what was shifted in.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 20 40
+.. include:: integration_figures.rst
+   :start-after: .. figures-scan-start
+   :end-before: .. figures-scan-end
 
-   * - Chains (P15)
-     - Clock
-     - Flops each
-     - Polarity
-   * - 0 to 18
-     - ``clk``
-     - 493
-     - inverting
-   * - 19
-     - ``clk``
-     - 494
-     - non-inverting
-   * - 20
-     - ``hclk``
-     - 89
-     - inverting
+``scan_en`` is timed in the shift mode at the tester's budget of 2.0 ns input
+delay on a 5 ns cycle, as are the chain ports.
 
-The 9,950 flops take 494 shift cycles to load. ``scan_en`` is timed in the
-shift mode at the tester's budget of 2.0 ns input delay on a 5 ns cycle, as
-are the chain ports.
+.. include:: integration_figures.rst
+   :start-after: .. figures-shift-start
+   :end-before: .. figures-shift-end
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Shift mode (P15, flat block)
-     - Setup at SS
-     - Hold at FF
-   * - ``scan_en``
-     - +648.2 ps
-     - +9.7 ps
-   * - ``scan_in``
-     - +2,701.2 ps
-     - +8.6 ps
-   * - ``scan_out``
-     - +2,722.5 ps
-     - +44.3 ps
-
-These are timed in OpenSTA with the present shift constraints. Sign-off's
-shift figure for P15 (+2.47 ns of setup) held ``scan_en`` high and so did not
-time it. On P17 sign-off timed it: shift setup +2.33 ns at SS, hold +1.5 ps at FF
-over all paths.
+Sign-off times the shift mode with ``scan_en`` free as well; its worst slack
+over all paths is in the README.
 
 
 Open items and estimates
@@ -548,10 +412,16 @@ Open items and estimates
   header states. The models are exact only at those budgets, drivers and
   loads, with the parent derating the instance as the hand-off SDC does.
   Liberty holds one clock-to-output arc per output, so the FF model is set for
-  hold and reads its outputs' setup 5 to 12 ps optimistic, and the SS model
-  reads its outputs' hold 10 to 22 ps optimistic (P16's database).
+  hold and reads its outputs' setup optimistic, and the SS model is set for
+  setup and reads its outputs' hold optimistic. Each model's header gives the
+  range: 5.1 to 12.0 ps and 9.8 to 21.8 ps on P19's database.
 - The models carry a ``scan_en`` arc that holds only in the shift mode.
   Functional timing in the parent must hold ``scan_en`` at 0.
 - The GDS holds the register files as empty cells.
-- The figures named P15 come from a layout that was not signed off. The
-  release run will renew them, the IR share among them (0.80% on P17).
+- Hold inside the block is +0.8 ps at FF at sign-off (P19), on top of 8 ps of
+  hold uncertainty and the 5% derates. A parent that times the block flat,
+  with both netlists, may read hold inside it a few ps worse than the block
+  alone, and the block keeps no margin for that.
+- ``scan_en`` reaches the 89 flops of chain 20, which ``hclk`` clocks. Timed
+  against ``clk``, those paths have the crossing bound for setup and no hold
+  check. ``scan_en`` changes only between modes, while the clocks are stopped.

@@ -6,7 +6,9 @@ Each row is one run of the flow at 909 ps, from a clean build folder at four thr
 threads from P8. P9 to P11 start from P8's routed or final databases. P12 is ``make signoff`` from a
 clean checkout, and P13 to P15 continue in the same build folder from P12's routed database. P16 and P17
 are ``make signoff`` from fresh clones beside the project's checkout, and the repeat row is a second build
-of P16's flow through its first global route. Slack is in ps at the slow corner
+of P16's flow through its first global route. P18 routes P17's clock-tree database again with the detailed
+route in a process of its own and builds the views, and P19 is the release run: ``make signoff`` with
+``--record --release`` in the project's checkout after ``git clean -xdf``, with an empty build folder. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -207,3 +209,23 @@ beside this table.
      - 0
      - 8,182.6 (sign-off's cell area), 56.07%
      - `P16 and P17: clean runs of a flow that repeats <p16-p17-clean-runs.rst>`_
+   * - P18
+     - ``3af3d00`` (from P17's clock-tree database)
+     - views; sign-off's slack, clocks and electrical checks
+     - +19.0 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0 markers
+     - as P17
+     - `P18 and P19: a detailed route that repeats, and release 1.0 <p18-p19-release.rst>`_
+   * - P19
+     - ``458cfbe``
+     - whole sign-off with ``--release``, in two invocations; SIGNOFF PASS and every own check
+     - +19.0 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0
+     - 8,182.6 (sign-off's cell area), 56.07%
+     - `P18 and P19: a detailed route that repeats, and release 1.0 <p18-p19-release.rst>`_

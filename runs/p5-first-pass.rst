@@ -1,6 +1,6 @@
-=======================================
+========================================
 P5: first pass to GDS and whole sign-off
-=======================================
+========================================
 
 P5 took the P4 flow (commit ``676dd10``, with the layer fix of ``63257d4`` in detailed routing) through
 scan stitching, the clock tree, routing and the final views at eight threads, and then ran
