@@ -5,7 +5,7 @@ ECO := $(BUILD)/release_1_1
 
 # Run label in the headers of the ECO's LEF and Liberty models, the run whose views are committed
 # in views/release_1_1/
-ECO_VIEWS_RUN ?= P21
+ECO_VIEWS_RUN ?= P22
 
 # Hold repair on release 1.0's extracted parasitics, which time hold exactly as sign-off did on P19
 # (+0.8 ps). The goal is +5 ps, and the repair aims 2 ps past it for the wires of the new buffers
@@ -84,51 +84,49 @@ $(ECO)/timing/$(TOP).odb: $(ECO)/timing/inputs.hash | $(ECO)/functional/$(TOP).o
 
 eco-timing: $(ECO)/timing/$(TOP).odb
 
-# Detailed route in a process of its own, like release 1.0's. Routing only the changed nets, with
-# every other wire kept, stopped twice at the router's third iteration (P21): it could not reach the
-# SI pin of a flop outside the ECO through that net's kept wire (DRT-1231), once with only the
-# ECO's nets cleared and once more, on another such pin, with the first pin's net cleared too.
-# Every signal net is therefore routed again from its guides (ECO_ROUTE_ALL=1), as the timing ECO
-# of release 1.0 does. With ECO_ROUTE_ALL=0 the nets in eco/route_nets.txt lose their wires next to
-# the ECO's own.
-ECO_ROUTE_ALL ?= 1
+# Detailed route in a process of its own, like release 1.0's, of the nets that the ECO changed, with
+# every other wire kept. Where the router stops on a pin that it cannot reach through its net's kept
+# wire (DRT-1231), eco/route.sh clears that net's wire too and routes again. The nets in
+# eco/route_nets.txt stopped it so in P21 and lose their wires from the start. ECO_ROUTE_ALL=1 lays
+# every signal net again from its guides instead, as P21 did. The stage has a folder name of its own,
+# because release 1.0's recipes keep their route stamp in the ECO's route folder.
+ECO_ROUTE_ALL ?= 0
 export ECO_ROUTE_ALL
 
-$(ECO)/route/inputs.hash: $(ECO)/timing/inputs.hash FORCE
-	$(call stamp,$(ECO_ROUTE_ALL),$< eco/route_prepare.tcl eco/route_nets.txt flow/detail_route.tcl eco/extract.tcl)
+$(ECO)/eco_route/inputs.hash: $(ECO)/timing/inputs.hash FORCE
+	$(call stamp,$(ECO_ROUTE_ALL),$< eco/route.sh eco/route_prepare.tcl eco/route_nets.txt flow/detail_route.tcl eco/extract.tcl)
 
-$(ECO)/route/$(TOP).odb: $(ECO)/route/inputs.hash | $(ECO)/timing/$(TOP).odb
-	rm -f $(@D)/metrics.txt $(@D)/time*.txt
-	ECO_IN=$(ECO)/timing/$(TOP).odb ECO_OUT=$(@D)/prepared.odb ECO_ROUTE_NETS=eco/route_nets.txt \
-	  $(OPENROAD) eco/route_prepare.tcl > $(@D)/route_prepare.log 2>&1 || { tail -20 $(@D)/route_prepare.log; exit 1; }
-	@grep '^ECO ' $(@D)/route_prepare.log
-	ROUTE_IN=$(@D)/prepared.odb ROUTE_OUT=$@ ROUTE_DRC=$(@D)/drc.rpt ROUTE_METRIC=eco_drc_markers \
-	  /usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 \
-	  || { tail -20 $(@D)/detail_route.log; exit 1; }
+$(ECO)/eco_route/$(TOP).odb: $(ECO)/eco_route/inputs.hash | $(ECO)/timing/$(TOP).odb
+	rm -f $(@D)/metrics.txt $(@D)/time*.txt $(@D)/detail_route*.log
+	OPENROAD_COMMAND="$(OPENROAD)" bash eco/route.sh $(ECO)/timing/$(TOP).odb $@ $(@D) eco/route_nets.txt
 	ECO_IN=$@ ECO_SPEF=$(@D)/$(TOP).spef $(OPENROAD) eco/extract.tcl > $(@D)/extract.log 2>&1 \
 	  || { tail -20 $(@D)/extract.log; exit 1; }
 	cat $(@D)/metrics.txt
 
-eco-route: $(ECO)/route/$(TOP).odb
+eco-route: $(ECO)/eco_route/$(TOP).odb
 
-# The full route moves hold by a few ps (P21: +7.0 to +4.2 ps at FF). A second repair on its
-# extracted wires mends the endpoints under 6 ps, and its few buffers are routed with every other
-# wire kept. The database goes where release 1.0's final stage reads it, the slew folder.
+# The route moves hold by a few ps (P21: +7.0 to +4.2 ps at FF). A second repair on its extracted
+# wires mends the endpoints under 6 ps, and its few buffers are routed with every other wire kept.
+# Where it adds none, its database goes on unrouted again. The result goes where release 1.0's final
+# stage reads it, the slew folder.
 ECO_HOLD_RETOUCH_PS := 6
 
-$(ECO)/retouch/inputs.hash: $(ECO)/route/inputs.hash FORCE
-	$(call stamp,$(ECO_HOLD_RETOUCH_PS) $(ECO_SETUP_KEEP_PS) $(FILL_CELLS),$< eco/timing.tcl flow/detail_route.tcl)
+$(ECO)/retouch/inputs.hash: $(ECO)/eco_route/inputs.hash FORCE
+	$(call stamp,$(ECO_HOLD_RETOUCH_PS) $(ECO_SETUP_KEEP_PS) $(FILL_CELLS),$< eco/timing.tcl eco/route.sh flow/detail_route.tcl)
 
-$(ECO)/retouch/done: $(ECO)/retouch/inputs.hash | $(ECO)/route/$(TOP).odb
-	rm -f $(@D)/metrics.txt $(@D)/time*.txt $(ECO)/final/inputs.hash $(ECO)/views/inputs.hash
+$(ECO)/retouch/done: $(ECO)/retouch/inputs.hash | $(ECO)/eco_route/$(TOP).odb
+	rm -f $(@D)/metrics.txt $(@D)/time*.txt $(@D)/detail_route*.log $(ECO)/final/inputs.hash $(ECO)/views/inputs.hash
 	@mkdir -p $(ECO)/slew
-	ECO_IN=$(ECO)/route/$(TOP).odb ECO_SPEF=$(ECO)/route/$(TOP).spef ECO_HOLD_TARGET=$(ECO_HOLD_RETOUCH_PS) \
+	ECO_IN=$(ECO)/eco_route/$(TOP).odb ECO_SPEF=$(ECO)/eco_route/$(TOP).spef ECO_HOLD_TARGET=$(ECO_HOLD_RETOUCH_PS) \
 	  /usr/bin/time -v -o $(@D)/time_repair.txt $(OPENROAD) eco/timing.tcl > $(@D)/timing.log 2>&1 \
 	  || { tail -20 $(@D)/timing.log; exit 1; }
 	@grep '^ECO ' $(@D)/timing.log
-	ROUTE_IN=$(@D)/$(TOP).odb ROUTE_OUT=$(ECO)/slew/$(TOP).odb ROUTE_DRC=$(@D)/drc.rpt ROUTE_METRIC=eco_drc_markers \
-	  /usr/bin/time -v -o $(@D)/time.txt $(OPENROAD) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 \
-	  || { tail -20 $(@D)/detail_route.log; exit 1; }
+	if [ -s $(@D)/cells_added.txt ]; then \
+	  OPENROAD_COMMAND="$(OPENROAD)" ECO_ROUTE_ALL=0 bash eco/route.sh $(@D)/$(TOP).odb $(ECO)/slew/$(TOP).odb $(@D) /dev/null || exit 1; \
+	else \
+	  cp $(@D)/$(TOP).odb $(ECO)/slew/$(TOP).odb; \
+	  echo "eco_route_attempts 0" >> $(@D)/metrics.txt; \
+	fi
 	cat $(@D)/metrics.txt
 	touch $@
 
