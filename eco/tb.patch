@@ -231,7 +231,82 @@
  endmodule
 --- a/tb/todorokite_trs_tb.sv
 +++ b/tb/todorokite_trs_tb.sv
-@@ -808,6 +808,30 @@
+@@ -749,6 +749,74 @@
+       bench_error("slot_reuse: the second use of warp slot 3 was not captured while the first was out");
+     wait_quiet(2000, "slot_reuse");
+     check_counters("slot_reuse");
++    check_drain_order();
++  endtask
++
++  // Warps in the order in which their drains start
++  int drain_order [$];
++
++  always @(posedge clk)
++    if (rst_n && drn_valid && drn_ready && drn_group == 3'd0)
++      drain_order.push_back(int'(drn_warp));
++
++  // Round-robin drain. drn_ready is held low while one warp sits in the drain and a set of others finishes
++  // behind it. Once it is released, the rest must drain in warp order from the slot after the first warp.
++  // The interface leaves this order free, so this holds the design's pointer rule and not a port rule.
++  task automatic check_drain_order();
++    int first [6] = '{5, 2, 0, 7, 3, 6};
++    logic [7:0] waiting [6] = '{8'b1100_1010, 8'b0001_0001, 8'b1010_0100, 8'b0111_1111, 8'b0100_0100, 8'b0010_0001};
++    int expected [$];
++    int pointer;
++    int waited;
++    bit same;
++    logic [199:0] lane;
++    configure(1'b1, 1, 128);
++    sampler.latency_low = 8;
++    sampler.latency_high = 8;
++    foreach (first[round]) begin
++      sink.ready_percent = 0;
++      cycles(4);
++      drain_order.delete();
++
++      // The first warp takes the drain alone and stalls in it
++      lane = random_lane(stimulus, first[round], stimulus.range(0, 31), pool_handle(round));
++      push_lanes(lane, 1'b1, 1'b1, lane, 1'b0, 1'b0, 0);
++      waited = 0;
++      while (!drn_valid && waited < 200) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (!drn_valid)
++        bench_error($sformatf("drain order round %0d: warp %0d never reached the drain port", round, first[round]));
++
++      // One lane for each waiting warp, all returned long before the drain frees up
++      for (int warp = 0; warp < 8; warp++) begin
++        if (!waiting[round][warp])
++          continue;
++        lane = random_lane(stimulus, warp, stimulus.range(0, 31), pool_handle(warp + 2));
++        push_lanes(lane, 1'b1, 1'b1, lane, 1'b0, 1'b0, 0);
++      end
++      cycles(80 + round);
++      sink.ready_percent = 100;
++      wait_quiet(2000, "drain order");
++
++      expected.delete();
++      expected.push_back(first[round]);
++      pointer = first[round] + 1;
++      for (int count = 0; count < $countones(waiting[round]); count++) begin
++        while (!waiting[round][pointer % 8])
++          pointer++;
++        expected.push_back(pointer % 8);
++        pointer++;
++      end
++      same = drain_order.size() == expected.size();
++      foreach (expected[index])
++        if (same && drain_order[index] != expected[index])
++          same = 1'b0;
++      if (!same)
++        bench_error($sformatf("drain order round %0d: warps drained %p, expected %p", round, drain_order, expected));
++    end
++    check_counters("drain order");
+   endtask
+ 
+   task automatic run_core_reset();
+@@ -808,6 +876,30 @@
        bench_error($sformatf("core_reset: peak of %0d outstanding after reset, limit 4", sampler.outstanding_peak));
      if (scoreboard.drops != 1)
        bench_error($sformatf("core_reset: bench counted %0d strays after reset, expected 1", scoreboard.drops));
@@ -262,7 +337,7 @@
    endtask
  
    task automatic run_fabric_reset();
-@@ -901,6 +925,31 @@
+@@ -901,6 +993,31 @@
        bench_error("fabric_reset: stimulus ran out before the last counter read");
      wait_quiet(12000, "fabric_reset counter reads");
      check_counters("fabric_reset counter reads");
@@ -294,7 +369,7 @@
    endtask
  
    // Tags stay below the limit of 8, so tags from 8 up are never outstanding
-@@ -952,6 +1001,99 @@
+@@ -952,6 +1069,99 @@
        bench_error($sformatf("stray_return: peak of %0d outstanding under a limit of 128", sampler.outstanding_peak));
    endtask
  
@@ -394,7 +469,7 @@
    task automatic run_registers();
      logic [31:0] value;
      longint taken_before;
-@@ -1020,6 +1162,7 @@
+@@ -1020,6 +1230,7 @@
      ahb.expect_read(STATUS, 32'h0, "STATUS");
      ahb.expect_read(LANES, 32'h0, "LANES after write");
      ahb.expect_read(BEATS, 32'h0, "BEATS after write");
@@ -402,3 +477,62 @@
  
      // Two limit writes back to back: the core must end on the second
      configure(1'b1, 2, 2);
+@@ -1162,6 +1373,32 @@
+     return {scale, ndotd, spread, width, t};
+   endfunction
+ 
++  // Operands at the range edges of p = wb x sb, with |n.d| zero or denormal for the lower edge and infinite for
++  // the upper one. There the flush or overflow of p alone decides between an infinity, a zero and a NaN.
++  localparam int EDGE_OPERANDS = 80;
++
++  function automatic logic [111:0] range_edge_operands(int index);
++    logic [15:0] low_ndotd [3] = '{16'h0000, 16'h8000, 16'h0155};
++    logic [15:0] high_ndotd [2] = '{16'h7c00, 16'hfc00};
++    logic [15:0] ndotd;
++    logic [15:0] width;
++    logic [31:0] scale;
++    int target;
++    int width_exponent;
++    if (index % 2 == 0) begin
++      target = stimulus.range(-129, -123);
++      width_exponent = stimulus.range(-14, target + 126 > 15 ? 15 : target + 126);
++      ndotd = low_ndotd[stimulus.range(0, 2)];
++    end else begin
++      target = stimulus.range(125, 130);
++      width_exponent = stimulus.range(target - 127 < -14 ? -14 : target - 127, 15);
++      ndotd = high_ndotd[stimulus.range(0, 1)];
++    end
++    width = {stimulus.next()[0], 5'(width_exponent + 15), stimulus.next()[9:0]};
++    scale = {stimulus.next()[0], 8'(target - width_exponent + 127), stimulus.next()[22:0]};
++    return {scale, ndotd, 16'(stimulus.range(16'h0400, 16'h7bff)), width, 32'h0};
++  endfunction
++
+   // The model's gradient vectors through the block
+   logic [215:0] vectors [VECTORS];
+ 
+@@ -1202,11 +1439,12 @@
+       end
+     end
+ 
+-    // Corner operands, each pair through both lanes
+-    for (int index = 0; index < CORNER_PAIRS; index++) begin
++    // Corner operands, then the range edges of p, each pair through both lanes
++    for (int index = 0; index < CORNER_PAIRS + EDGE_OPERANDS / 2; index++) begin
+       logic [111:0] operands [2];
+       for (int position = 0; position < 2; position++)
+-        operands[position] = corner_operands((2 * index + position) % 3);
++        operands[position] = index < CORNER_PAIRS ? corner_operands((2 * index + position) % 3)
++                                                  : range_edge_operands(2 * (index - CORNER_PAIRS) + position);
+       for (int swap = 0; swap < 2; swap++) begin
+         int serial = 2 * count + 4 * index + 2 * swap;
+         for (int position = 0; position < 2; position++) begin
+@@ -1214,7 +1452,8 @@
+                                        pool_handle(stimulus.range(0, 3)));
+           lane[position][199:88] = operands[position ^ swap];
+         end
+-        push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1, (serial + 1) % 32 == 31 || (index == CORNER_PAIRS - 1 && swap == 1), 0);
++        push_lanes(lane[0], 1'b1, 1'b0, lane[1], 1'b1,
++                   (serial + 1) % 32 == 31 || (index == CORNER_PAIRS + EDGE_OPERANDS / 2 - 1 && swap == 1), 0);
+       end
+     end
+     wait_quiet(20000, "gradient");

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Formal check of the gradient width sum against its count2[7] stuck-at-0 mutant (Yosys sat)
+# Formal check of the gradient width sum against two of its surviving mutants (Yosys sat)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,7 +12,8 @@ if ! command -v yosys > /dev/null; then
 fi
 mkdir -p "$build" || { echo "FAIL setup: cannot create $build"; exit 1; }
 
-# Mutant adder, written from the real source on every run
+# Mutant adders, written from the real source on every run: count2[7] stuck at 0 (mutant 28 of the
+# default draw), and count4[2][0] stuck at 1 where count8[1] selects it (17 of the --seed 2 draw)
 stuck=$build/trs_grad_width_sum_stuck.sv
 sed -e 's/^module trs_grad_width_sum (/module trs_grad_width_sum_stuck (/' \
   -e '/^      count2\[field\] = ~padded\[2\*field+1\];$/{n;s/^    end$/    end\n    count2[7] = 1'\''b0;/}' \
@@ -22,8 +23,17 @@ if [[ $(grep -c '^module trs_grad_width_sum_stuck (' "$stuck") != 1 || $(grep -c
   exit 1
 fi
 
-sources=("$root/rtl/trs_grad_cone.sv" "$root/rtl/trs_grad_width_align.sv" "$root/rtl/trs_grad_width_sum.sv"
-  "$root/rtl/trs_grad_width_round.sv" "$stuck" "$root/tests/formal/$top.sv")
+stuck_count4=$build/trs_grad_width_sum_stuck_count4.sv
+sed -e 's/^module trs_grad_width_sum (/module trs_grad_width_sum_stuck (/' \
+  -e '/^      count8\[field\] = valid4\[2\*field+1\] ? {1.b0, count4\[2\*field+1\]} : {1.b1, count4\[2\*field\]};$/{n;s/^    end$/    end\n    count8[1] = valid4[3] ? {1'\''b0, count4[3]} : {1'\''b1, count4[2][1], 1'\''b1};/}' \
+  "$root/rtl/trs_grad_width_sum.sv" > "$stuck_count4"
+if [[ $(grep -c '^module trs_grad_width_sum_stuck (' "$stuck_count4") != 1 || $(grep -c "^    count8\[1\] = valid4\[3\] ? " "$stuck_count4") != 1 ]]; then
+  echo "FAIL setup: the count8 loop of rtl/trs_grad_width_sum.sv no longer matches, mutant not written"
+  exit 1
+fi
+
+common=("$root/rtl/trs_grad_cone.sv" "$root/rtl/trs_grad_width_align.sv" "$root/rtl/trs_grad_width_sum.sv"
+  "$root/rtl/trs_grad_width_round.sv" "$root/tests/formal/$top.sv")
 shown=t,spread,width,operand_significand,operand_window,operand_subtract,sum,stuck_reach,stuck_used,zeros_differ,width_differ
 
 passed=0
@@ -34,9 +44,11 @@ failed=0
 check() {
   local name=$1 expect=$2 defines=$3 proof=$4 needs=$5
   local log=$build/${name// /_}.log
+  local mutant=$stuck
+  [[ $defines == *COUNT4_MUTANT* ]] && mutant=$stuck_count4
 
   rm -f "$log"
-  timeout 300 yosys -q -l "$log" -p "read_slang $defines ${sources[*]} --top $top
+  timeout 300 yosys -q -l "$log" -p "read_slang $defines ${common[*]} $mutant --top $top
     hierarchy -check -top $top
     proc
     flatten
@@ -88,13 +100,19 @@ check() {
 }
 
 # Every lane record: count2[7] never decides a width
-check "lane" proof "" "-prove stuck_used 0 -prove width_differ 0" ""
+check "count2 lane" proof "" "-prove stuck_used 0 -prove width_differ 0" ""
 
 # Adder operands left free, so the same proof must fail on the stuck case
-check "free operands" counterexample "-D FREE_OPERANDS" "-prove stuck_used 0 -prove width_differ 0" "stuck_used=1"
+check "count2 free operands" counterexample "-D FREE_OPERANDS" "-prove stuck_used 0 -prove width_differ 0" "stuck_used=1"
 
 # The stuck bit does change leading_zeros in the lane, but only on a carry out
-check "carry out" counterexample "" "-prove zeros_differ 0" "stuck_reach=1 stuck_used=0"
+check "count2 carry out" counterexample "" "-prove zeros_differ 0" "stuck_reach=1 stuck_used=0"
+
+# The same three for count4[2][0]. Both adder operands carry at most 16 significant bits, so no lane
+# record cancels down to sum[6] or sum[4] without a carry out.
+check "count4 lane" proof "-D COUNT4_MUTANT" "-prove stuck_used 0 -prove width_differ 0" ""
+check "count4 free operands" counterexample "-D COUNT4_MUTANT -D FREE_OPERANDS" "-prove stuck_used 0 -prove width_differ 0" "stuck_used=1"
+check "count4 carry out" counterexample "-D COUNT4_MUTANT" "-prove zeros_differ 0" "stuck_reach=1 stuck_used=0"
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -1,5 +1,5 @@
 // Gradient lane from its record to the BF16 width at the hit (G1 to G4), beside a copy whose adder has
-// count2[7] stuck at 0. The G1 to G3 registers are left out, so the check is combinational. A stage loads
+// one stuck bit (count2[7] at 0, or count4[2][0] at 1 with COUNT4_MUTANT). The G1 to G3 registers are left out, so the check is combinational. A stage loads
 // all of its registers together on its own gated clock, with no reset or enable on the data, so every
 // sum that G3 takes was formed from one lane record.
 module trs_grad_width_sum_formal (
@@ -141,8 +141,13 @@ module trs_grad_width_sum_formal (
     .width_bf16    (stuck_width_bf16)
   );
 
+`ifdef COUNT4_MUTANT
+  // count8[1] takes count4[2] with the sum's leading one at sum[6] or sum[4]
+  assign stuck_reach = (sum[26:7] == 20'd0) && (sum[6] || (sum[5] == 1'b0 && sum[4]));
+`else
   // Field 7 leads with only sum[9] set
   assign stuck_reach = (sum[26:10] == 17'd0) && sum[9];
+`endif
 
   // The rounding reads leading_zeros only when the sum has no carry out
   assign stuck_used = stuck_reach && !sum[27];
