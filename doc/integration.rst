@@ -410,14 +410,16 @@ place of every release 1.0 cell are unchanged. What changes for the parent:
   The fabric logs such accesses by their ERROR response.
 - Scan chain 20 on ``hclk`` holds 91 flops, two more than in release 1.0,
   and still inverts.
-- Hold inside the block is at least +5.6 ps at FF in both modes (P21
+- Hold inside the block is at least +6.5 ps at FF in both modes (P22
   sign-off), where release 1.0 had +0.8 ps, so a parent that times the block
   flat keeps about 5 ps before a hold miss inside it.
+- Only the 1,045 nets that the ECO touched are routed anew. Every other wire,
+  and so every other parasitic, is release 1.0's.
 - The timing models and abstract are in ``views/release_1_1/``. They are
   written as release 1.0's are, by the same recipes on the ECO's database.
 
 The tables above give release 1.0's figures (P19). Release 1.1's main
-figures are in the README, from P21.
+figures are in the README, from P22.
 
 
 Open items and estimates
@@ -443,7 +445,7 @@ Open items and estimates
 - Hold inside release 1.0 is +0.8 ps at FF at sign-off (P19), on top of 8 ps
   of hold uncertainty and the 5% derates. A parent that times the block flat,
   with both netlists, may read hold inside it a few ps worse than the block
-  alone, and release 1.0 keeps no margin for that. Release 1.1 keeps 5.6 ps.
+  alone, and release 1.0 keeps no margin for that. Release 1.1 keeps 6.5 ps.
 - ``scan_en`` is timed in the shift mode against both clocks, so the flops
   of chain 20 on ``hclk`` have setup and hold of their own clock (+2,528.8 ps
   and +147.8 ps on release 1.0's database, P20).

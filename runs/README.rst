@@ -251,3 +251,13 @@ beside this table.
      - 0
      - 8,226.9 (sign-off's cell area), 56.33%
      - `P20 and P21: release 1.0 rebuilt, and the 1.1 ECO <p20-p21-release-1-1.rst>`_
+   * - P22
+     - this record's commit
+     - release 1.1 ECO again from its timing step, routing only the changed nets, to final, views and sign-off with ``--record``; SIGNOFF PASS (30 passed) and every own check
+     - +19.4 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 8,226.1 (sign-off's cell area), 56.3%
+     - `P22: the 1.1 ECO routed with every unchanged wire kept <p22-eco-route.rst>`_

@@ -144,9 +144,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO routes every signal net again from its guides, because routing only its own nets stopped
-# on pins that the router could not reach through kept wires (DRT-1231). P21 laid 24,461 of the
-# 54,878 nets differently. The bound holds the route to about half the nets.
+# The route clears the wires of the 845 nets that the functional and timing steps change and of the
+# two that stopped the router on DRT-1231 in P21, and keeps every other wire. The router may also
+# rip up neighbours of those nets in its repair iterations. The bound allows twice the cleared nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 27500
+max = 1700

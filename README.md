@@ -9,7 +9,7 @@ behind an AHB-Lite subordinate on the 400 MHz fabric clock. It is hardened as on
 
 ![Routed layout, run P19](runs/p19-routed.png)
 
-**Status: release 1.1 built and signed off in a development run (P21); its release run is open.**
+**Status: release 1.1 built and signed off in a development run (P22); its release run is open.**
 Release 1.1 adds the AHB ERROR response for unmapped offsets (doc/interface.rst, "An access to an
 unmapped address") as an ECO on release 1.0's final database, with a hold repair to +5 ps at FF
 and the fixes of the review of release 1.0 (doc/design_review.rst, R4-1 to R4-3). Release 1.0's
@@ -17,9 +17,10 @@ RTL, bench and flow stay as they were, so `make` still rebuilds its database, an
 new build machine with views equal to `views/` byte for byte. The ECO is a script stage on that
 database (eco/), with its RTL and bench changes as patches in eco/ and a sign-off configuration of
 its own, `signoff/todorokite_trs_eco.toml`. `make signoff` builds and signs off both releases.
-P21 ran the ECO stages on P20's database in the project's checkout; the release run that the
-requirements ask for, one clean `make signoff` with `--release` on both configurations, has not
-been run yet, and `v1.1` is not tagged. Figures below name their run.
+P22 ran the ECO stages on P20's database in the project's checkout, routing only the nets that the
+ECO changed. The release run that the requirements ask for, one clean `make signoff` with
+`--release` on both configurations, has not been run yet, and `v1.1` is not tagged. Figures below
+name their run.
 
 Release 1.0 is tag `v1.0`, commit `458cfbe` (RTL frozen at `f082466`), signed off at P19 with
 `--release` (30 passed), in two invocations, because sign-off refuses `--record` together with
@@ -27,39 +28,41 @@ Release 1.0 is tag `v1.0`, commit `458cfbe` (RTL frozen at `f082466`), signed of
 
 ## Release 1.1
 
-![Release 1.1's cells on P21's final layout: the ERROR logic in green by the south edge, hold buffers in yellow](runs/p21-eco.png)
+![Release 1.1's cells on P22's final layout: the ERROR logic in green by the south edge, hold buffers in yellow](runs/p22-eco.png)
 
-The ECO runs as make stages in `build/release_1_1/` after release 1.0's final stage. On P21 they
-took about 1 h 38 min at eight threads, most of it in the two detailed routes:
+The ECO runs as make stages in `build/release_1_1/` after release 1.0's final stage. On P22 they
+took 47 min at eight threads, most of it in the detailed route:
 
-| Stage | What it does | P21 |
+| Stage | What it does | P22 |
 |---|---|---|
 | Sources | Copies the RTL and bench and applies `eco/trs_ahb_regs.patch` and `eco/tb.patch`; the patched RTL is synthesized with release 1.0's settings as equiv's reference | 47,681 cells |
-| Functional (eco/functional.tcl) | Removes the tie of `ahb_hresp`, adds two scan flops at the end of chain 20 on an existing `hclk` leaf and seven gates by the south edge, legalized with every start cell locked | 9 added, 1 removed, 23 nets changed, 28 s |
-| Timing (eco/timing.tcl) | Hold repair at FF to 7 ps on release 1.0's extracted wires, setup kept above 20 ps, then fill | 413 buffers, 822 nets changed, about 3 min |
-| Route | Every signal net routed again from its guides (an ECO-only route stopped on DRT-1231, see the run record) | 0 violations, 49 min |
-| Retouch | Hold repair to 6 ps on the route's extracted wires, and a detailed route of its nets with every other wire kept | 8 buffers, 16 nets, 0 violations, 1 min and 31 min |
-| Final and views | Release 1.0's final stage and view recipes on the ECO's database; LEF and Liberty committed in `views/release_1_1/` | 3 min, 8 min |
+| Functional (eco/functional.tcl) | Removes the tie of `ahb_hresp`, adds two scan flops at the end of chain 20 on an existing `hclk` leaf and seven gates by the south edge, legalized with every start cell locked | 9 added, 1 removed, 23 nets changed |
+| Timing (eco/timing.tcl) | Hold repair at FF to 7 ps on release 1.0's extracted wires, setup kept above 20 ps, then fill | 413 buffers, 822 nets changed, 1 min |
+| Route (eco/route.sh) | Detailed route of the changed nets with every other wire kept; a net whose pin stops the router (DRT-1231) loses its wire too and the route starts again | 847 nets cleared, first attempt, 0 violations, 30 min |
+| Retouch | Hold repair to 6 ps on the route's extracted wires, routed the same way if it adds buffers | none needed (+6.5 ps) |
+| Final and views | Release 1.0's final stage and view recipes on the ECO's database; LEF and Liberty committed in `views/release_1_1/` | 3 min, 7 min |
 
-| Release 1.1 figure (P21, sign-off unless named) | Limit or goal | Result |
+| Release 1.1 figure (P22, sign-off unless named) | Limit or goal | Result |
 |---|---|---|
-| Setup at SS, func / shift | at least +19.0 ps (release 1.0's) | +25.0 ps / +2,325.1 ps |
-| Hold at FF, func / shift | at least +5 ps | +5.6 ps / +5.6 ps |
-| Setup and hold at TT, func | | +103.8 ps, +10.2 ps |
-| ECO size (`frozen`) | goals in the configuration | 430 cells added, 1 removed, 0 resized, 0 moved, 24,461 nets rerouted |
+| Setup at SS, func / shift | at least +19.0 ps (release 1.0's) | +19.4 ps / +2,328.5 ps |
+| Hold at FF, func / shift | at least +5 ps | +6.5 ps / +6.5 ps |
+| Setup and hold at TT, func | | +96.4 ps, +11.2 ps |
+| ECO size (`frozen`) | goals in the configuration | 422 cells added, 1 removed, 0 resized, 0 moved, 1,045 nets rerouted |
 | Start cells moved or removed, ports, pins, pin order, outline (`frozen`) | none but the tie | none but the tie |
-| Utilization | 55.5% to 56.5% (own check) | 56.33% |
+| Utilization | 55.5% to 56.5% (own check) | 56.3% |
 | Equivalence to the patched RTL's synthesis, and RTL check | | pass, pass |
 | Patched bench, coverage, mutants | | 12 runs pass, 100% of lines and branches, 29 of 30 and 19 of 20 |
-| IR drop, power at TT | 2% per rail | 0.80% (5.6 mV), 54.8 mW (estimates) |
+| IR drop, power at TT | 2% per rail | 0.80%, 54.8 mW (estimates) |
 | Routing, DRC, LVS | no violation | 0, 0, pass |
 
-Sign-off of release 1.1 on P21 (`make eco-signoff SIGNOFF_FLAGS=--record`, which wrote its rows of
-`runs/signoff.csv`) gave **SIGNOFF PASS todorokite_trs_eco: 30 passed**. The ECO-size goals were added
-to the configuration after that run, from its figures; a later `--only frozen,slack,goals` run passed
-those and the hold and setup goals, and could not judge the four goals whose checks it left out. The own checks on the ECO's database and netlist are listed in
-the run record. The worst hold path at FF moved from `u_intake.beat[0][28]_reg/SI` (+0.8 ps, release
-1.0) to `u_stage_rf.g_entry[5].stored[62]_reg` (+5.6 ps).
+Sign-off of release 1.1 on P22 (`make eco-signoff SIGNOFF_FLAGS=--record`, which wrote its rows of
+`runs/signoff.csv`) gave **SIGNOFF PASS todorokite_trs_eco: 30 passed**, and every own check on the
+ECO's database and netlist passed. The goal on rerouted nets was then set to 1,700, twice the nets
+whose wires the route clears. The worst hold path at FF moved from `u_intake.beat[0][28]_reg/SI`
+(+0.8 ps, release 1.0) to `u_stage_rf.g_entry[3].stored[84]_reg/SI` (+6.5 ps); the worst setup
+path, `drn_ready` into `u_drain.head_beat[110]_reg`, keeps its wires and its slack. P21 routed every
+signal net again and is recorded in [runs/p20-p21-release-1-1.rst](runs/p20-p21-release-1-1.rst),
+P22 in [runs/p22-eco-route.rst](runs/p22-eco-route.rst).
 
 ## Release 1.0
 
@@ -80,7 +83,7 @@ block, with its figures from P19 (`make integration-figures`).
 
 To build them from a clean checkout: link `build/` to an empty folder outside the checkout and run
 `make signoff NUM_THREADS=8` (about 1 h 50 min and 21 GB at eight threads for release 1.0, and
-about 2 h 10 min more for release 1.1's ECO and its sign-off, estimated from P21), or `make views` for the
+about 1 h 20 min more for release 1.1's ECO, its sign-off and own checks, estimated from P22), or `make views` for the
 views alone. `make check-views` holds them to each other and to the flat block's timing.
 
 ## Targets and results
@@ -121,39 +124,39 @@ the flow to GDS with scan, clock tree, routing, ECO and final views, the fixed o
 mutants, the scan shift simulation, the own checks with their failure tests, the hand-off views with
 their check and the integration notes, and release 1.0 (P19, sign-off with `--release`). For release
 1.1: the ERROR response specified and patched into the RTL and bench (eco/), the ECO stages on
-release 1.0's database, the configuration `signoff/todorokite_trs_eco.toml` with its `[frozen]`
-table and goals, `make signoff` building and signing off both releases, the view and own checks on
-the ECO's database, `scan_en` timed against `hclk` in shift (R4-1), hold at FF to +5.6 ps with setup
-+25.0 ps (R4-2), and a formal test of mutant 105 (R4-3), all in P20 and P21. CI, now with release
-1.1's bench and the mutant 105 proof, passed 14 checks on `bd36ce1` in 20 min, from a fresh clone
-with an empty home folder and a plain PATH.
+release 1.0's database with a route of the changed nets alone, the configuration
+`signoff/todorokite_trs_eco.toml` with its `[frozen]` table and goals, `make signoff` building and
+signing off both releases, the view and own checks on the ECO's database, `scan_en` timed against
+`hclk` in shift (R4-1), hold at FF to +6.5 ps with setup +19.4 ps (R4-2), and a formal test of
+mutant 105 (R4-3), in P20 and P22. CI, with release 1.1's bench and the mutant 105 proof, passed 14
+checks on `bd36ce1` in 20 min, from a fresh clone with an empty home folder and a plain PATH; the
+commits since change the bench patch and the width-sum formal test, which CI has not run yet.
 
 Open, and weaknesses:
 
 - Release 1.1's release run has not been made: one clean `make signoff NUM_THREADS=8` with
   `SIGNOFF_FLAGS=--release` on the release commit, after `git clean -xdf` and with an emptied build
-  folder. Until then its views in `views/release_1_1/` come from P21 only, no run has shown that
-  the ECO stages repeat them, and `v1.1` is not tagged. P21 ran the stages one at a time, with
-  `-o` to keep make from redoing finished ones after script edits; the timing step's script gained a
-  `remove_fillers` that finds nothing to remove there, and the retouch and route steps were run by
-  hand with the commands that make runs.
-- The ECO's route lays every signal net again (24,461 nets came out different). Routing only the
-  ECO's nets stopped twice on DRT-1231, on SI pins of flops outside the ECO whose kept wires the
-  router could not reach again; the cause inside the router was not found. The retouch step's route
-  of 16 nets with every other wire kept did finish.
-- The ECO-size goals were set from P21's own figures, so P21 meets them by construction.
-- `make eco-signoff` runs the ECO's own checks after sign-off; in P21 they ran as `make eco-checks`
-  (see the run record).
+  folder. Until then its views in `views/release_1_1/` come from P22 only, no clean run has shown
+  that the ECO stages repeat them, and `v1.1` is not tagged. P22 ran the ECO from its timing step
+  on. Its route ran in the stage's old folder, and its files were moved by hand into the new one
+  (`eco_route`) before sign-off, so that make did not route again.
+- The route clears, besides the ECO's own nets, two nets that stopped the router on DRT-1231 in
+  P21. Which kept wires will stop it is not known ahead of a route: the script clears each net that
+  the router names and starts again, at up to 30 minutes an attempt.
+- `make eco-signoff` runs the ECO's own checks after sign-off; P22 ran them so.
 - Mutant 28 (the width sum) and mutant 105 (106 in release 1.1's draw, the counter crossing) survive
   sign-off's mutant check. Formal tests in CI prove that neither changes an output: 28 for every
   lane input, 105 by induction while `clk` makes at least two edges in each `hclk` period, with
   zero-delay crossing paths and one-cycle synchronizer resolution, and not in the shift mode.
-- A second draw of release 1.1's mutants (`--seed 2`) passed the bars but left four survivors in
-  release 1.0's logic that no test has been written for: the width sum's `count4` select
-  (`trs_grad_width_sum.sv` line 46), a constant bit of the scale reciprocal's exponent bias
-  (`trs_grad_scale_recip.sv` line 32), bank 1's write enable stuck at 1 at its macro pin
-  (`trs_sram_64x64.sv` line 31), and `drain_start` stuck at 1 in the drain's priority warp
-  (`trs_drain.sv` line 101).
+- A second draw of release 1.1's mutants (`--seed 2`) left five survivors in release 1.0's logic.
+  New bench cases now catch two of them (the drain order after a stall, and operands at the range
+  edges of the scale product), and the formal width-sum test proves a third, the `count4` select of
+  `trs_grad_width_sum.sv` line 46, changes no width. Two remain, and no port test can catch them:
+  bank 2's read clock gate enable stuck at 1 (`trs_clock_gate.sv` line 9) only lets the read clock
+  run with the read enable low, which the register file ignores, so only power changes; bank 1's
+  write enable stuck at 1 at its macro pin (`trs_sram_64x64.sv` line 31) changes nothing while
+  `scan_en` is low, because the write clock is gated by the real enable. A bench may not probe the
+  gated clocks inside the block, so these two stay listed.
 - The register files have only a typical view: every timing, power and IR figure through them is
   an estimate.
 
@@ -165,7 +168,7 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105, `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
 | `make check-floorplan` | Utilization, aspect, pin edges, macro placement and layers on the placed database |
 | `make views` | Hand-off views of the final database into `build/views/`; `make check-views` holds them to each other and to the flat block's timing, and `make clock-report` gives insertion delay and skew |
