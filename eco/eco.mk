@@ -132,8 +132,9 @@ $(ECO)/retouch/done: $(ECO)/retouch/inputs.hash | $(ECO)/eco_route/$(TOP).odb
 
 eco-retouch: $(ECO)/retouch/done
 
-# Final database, GDS, timing models and views, by release 1.0's recipes
-$(ECO)/final/$(TOP).odb: $(ECO)/retouch/done
+# Final database, GDS, timing models and views, by release 1.0's recipes. Their stamps hash the
+# patched RTL, so the patched copies must exist before them (P23 stopped here on a clean build).
+$(ECO)/final/$(TOP).odb: $(ECO)/retouch/done | $(ECO)/design.json
 	$(ECO_MAKE) $@
 	touch $@
 
