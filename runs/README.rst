@@ -261,3 +261,23 @@ beside this table.
      - 0
      - 8,226.1 (sign-off's cell area), 56.3%
      - `P22: the 1.1 ECO routed with every unchanged wire kept <p22-eco-route.rst>`_
+   * - P23
+     - ``c24a124``
+     - release run, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` from an empty build folder; release 1.0 SIGNOFF PASS (30 passed) and its own checks, then a stop at the ECO's final stage (missing prerequisite)
+     - +19.0 (release 1.0, sign-off)
+     - 0
+     - +0.8 (release 1.0, sign-off)
+     - 0
+     - 0
+     - 8,182.6, views equal to ``views/``
+     - `P23 and P24: the release run of release 1.1, resumed <p23-p24-release-1-1.rst>`_
+   * - P24
+     - ``91819f6``
+     - P23 resumed with ``make eco-signoff SIGNOFF_FLAGS=--release``; release 1.1 SIGNOFF PASS (31 passed) and every own check
+     - +19.4 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 8,226.1, views equal to ``views/release_1_1/``
+     - `P23 and P24: the release run of release 1.1, resumed <p23-p24-release-1-1.rst>`_

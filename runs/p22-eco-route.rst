@@ -145,5 +145,5 @@ in P21.
 Not run
 =======
 
-The release run (one clean ``make signoff`` of both configurations with
-``--release``) follows as P23.
+The release run of both configurations with ``--release`` is recorded
+separately, as P23 and P24.

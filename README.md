@@ -9,7 +9,7 @@ behind an AHB-Lite subordinate on the 400 MHz fabric clock. It is hardened as on
 
 ![Routed layout, run P19](runs/p19-routed.png)
 
-**Status: release 1.1 built and signed off in a development run (P22); its release run is open.**
+**Status: release 1.1 signs off with `--release` (P23 resumed as P24); one clean release run is still owed, and `v1.1` is not tagged.**
 Release 1.1 adds the AHB ERROR response for unmapped offsets (doc/interface.rst, "An access to an
 unmapped address") as an ECO on release 1.0's final database, with a hold repair to +5 ps at FF
 and the fixes of the review of release 1.0 (doc/design_review.rst, R4-1 to R4-3). Release 1.0's
@@ -18,9 +18,12 @@ new build machine with views equal to `views/` byte for byte. The ECO is a scrip
 database (eco/), with its RTL and bench changes as patches in eco/ and a sign-off configuration of
 its own, `signoff/todorokite_trs_eco.toml`. `make signoff` builds and signs off both releases.
 P22 ran the ECO stages on P20's database in the project's checkout, routing only the nets that the
-ECO changed. The release run that the requirements ask for, one clean `make signoff` with
-`--release` on both configurations, has not been run yet, and `v1.1` is not tagged. Figures below
-name their run.
+ECO changed. The release run P23 (`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` from an empty
+build folder at `c24a124`) signed off release 1.0 and stopped at the ECO's final stage on a missing
+prerequisite. P24 resumed it at `91819f6`, which fixes that, and release 1.1 then gave SIGNOFF PASS
+(31 passed) with `--release`, its views and figures equal to P22's. Both passes did not come from
+one run of one commit, as the requirements ask, so that run is still owed. Figures below name their
+run.
 
 Release 1.0 is tag `v1.0`, commit `458cfbe` (RTL frozen at `f082466`), signed off at P19 with
 `--release` (30 passed), in two invocations, because sign-off refuses `--record` together with
@@ -62,7 +65,9 @@ whose wires the route clears. The worst hold path at FF moved from `u_intake.bea
 (+0.8 ps, release 1.0) to `u_stage_rf.g_entry[3].stored[84]_reg/SI` (+6.5 ps); the worst setup
 path, `drn_ready` into `u_drain.head_beat[110]_reg`, keeps its wires and its slack. P21 routed every
 signal net again and is recorded in [runs/p20-p21-release-1-1.rst](runs/p20-p21-release-1-1.rst),
-P22 in [runs/p22-eco-route.rst](runs/p22-eco-route.rst).
+P22 in [runs/p22-eco-route.rst](runs/p22-eco-route.rst). P24 repeated every one of these figures with
+`--release`, and the record check held them to P22's rows
+([runs/p23-p24-release-1-1.rst](runs/p23-p24-release-1-1.rst)).
 
 ## Release 1.0
 
@@ -83,7 +88,7 @@ block, with its figures from P19 (`make integration-figures`).
 
 To build them from a clean checkout: link `build/` to an empty folder outside the checkout and run
 `make signoff NUM_THREADS=8` (about 1 h 50 min and 21 GB at eight threads for release 1.0, and
-about 1 h 20 min more for release 1.1's ECO, its sign-off and own checks, estimated from P22), or `make views` for the
+about 1 h 10 min more for release 1.1's ECO, its sign-off and own checks, from P23 and P24), or `make views` for the
 views alone. `make check-views` holds them to each other and to the flat block's timing.
 
 ## Targets and results
@@ -128,18 +133,17 @@ release 1.0's database with a route of the changed nets alone, the configuration
 `signoff/todorokite_trs_eco.toml` with its `[frozen]` table and goals, `make signoff` building and
 signing off both releases, the view and own checks on the ECO's database, `scan_en` timed against
 `hclk` in shift (R4-1), hold at FF to +6.5 ps with setup +19.4 ps (R4-2), and a formal test of
-mutant 105 (R4-3), in P20 and P22. CI, with release 1.1's bench and the mutant 105 proof, passed 14
-checks on `bd36ce1` in 20 min, from a fresh clone with an empty home folder and a plain PATH; the
-commits since change the bench patch and the width-sum formal test, which CI has not run yet.
+mutant 105 (R4-3), in P20 and P22, and both configurations with `--release` in P23 and P24. CI, with release 1.1's bench and the mutant 105 proof, passed 14
+checks on `c24a124` in 25 min (beside P23), from a fresh clone with an empty home folder and a
+plain PATH, with the new bench cases and the width-sum formal test.
 
 Open, and weaknesses:
 
-- Release 1.1's release run has not been made: one clean `make signoff NUM_THREADS=8` with
-  `SIGNOFF_FLAGS=--release` on the release commit, after `git clean -xdf` and with an emptied build
-  folder. Until then its views in `views/release_1_1/` come from P22 only, no clean run has shown
-  that the ECO stages repeat them, and `v1.1` is not tagged. P22 ran the ECO from its timing step
-  on. Its route ran in the stage's old folder, and its files were moved by hand into the new one
-  (`eco_route`) before sign-off, so that make did not route again.
+- Release 1.1's release run is owed: one clean `make signoff NUM_THREADS=8` with
+  `SIGNOFF_FLAGS=--release` of one commit, after `git clean -xdf` and with an emptied build folder
+  (about 3 h 10 min). P23 was such a run at `c24a124` and stopped at the ECO's final stage, because
+  nothing had made the patched RTL that release 1.0's stamps hash there; P24 finished it from
+  `91819f6` in the same build folder. `v1.1` is not tagged until one run passes both.
 - The route clears, besides the ECO's own nets, two nets that stopped the router on DRT-1231 in
   P21. Which kept wires will stop it is not known ahead of a route: the script clears each net that
   the router names and starts again, at up to 30 minutes an attempt.
