@@ -401,7 +401,8 @@ over all paths is in the README.
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0 with an ECO on its final database, and places,
+Release 1.1 (tag ``v1.1``, commit ``19356cc``, signed off with ``--release``
+in the release run P25) is release 1.0 with an ECO on its final database, and places,
 powers and clocks as release 1.0 does. The outline, pins, pin order and the
 place of every release 1.0 cell are unchanged. What changes for the parent:
 
@@ -410,8 +411,8 @@ place of every release 1.0 cell are unchanged. What changes for the parent:
   The fabric logs such accesses by their ERROR response.
 - Scan chain 20 on ``hclk`` holds 91 flops, two more than in release 1.0,
   and still inverts.
-- Hold inside the block is at least +6.5 ps at FF in both modes (P22
-  sign-off), where release 1.0 had +0.8 ps, so a parent that times the block
+- Hold inside the block is at least +6.5 ps at FF in both modes (P22 and
+  P25 sign-off), where release 1.0 had +0.8 ps, so a parent that times the block
   flat keeps about 5 ps before a hold miss inside it.
 - Only the 1,045 nets that the ECO touched are routed anew. Every other wire,
   and so every other parasitic, is release 1.0's.
@@ -419,7 +420,8 @@ place of every release 1.0 cell are unchanged. What changes for the parent:
   written as release 1.0's are, by the same recipes on the ECO's database.
 
 The tables above give release 1.0's figures (P19). Release 1.1's main
-figures are in the README, from P22.
+figures are in the README, from P22; the release run P25 repeated each of
+them, and its views equal ``views/release_1_1/`` byte for byte.
 
 
 Open items and estimates

@@ -10,7 +10,7 @@ of P16's flow through its first global route. P18 routes P17's clock-tree databa
 route in a process of its own and builds the views, and P19 is the release run: ``make signoff`` with
 ``--record --release`` in the project's checkout after ``git clean -xdf``, with an empty build folder.
 P20 builds release 1.0 again on a new build machine, and P21 runs the release 1.1 ECO on P20's final
-database. Slack is in ps at the slow corner
+database. P25 is release 1.1's release run, as P19 was release 1.0's. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -281,3 +281,13 @@ beside this table.
      - 0
      - 8,226.1, views equal to ``views/release_1_1/``
      - `P23 and P24: the release run of release 1.1, resumed <p23-p24-release-1-1.rst>`_
+   * - P25
+     - ``19356cc``
+     - release run of release 1.1, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` after ``git clean -xdf`` with an empty build folder, 2 h 44 min; release 1.0 SIGNOFF PASS (30 passed) and release 1.1 SIGNOFF PASS (31 passed), every own check of both
+     - +19.0 (release 1.0), +19.4 (release 1.1), sign-off
+     - 0
+     - +0.8 (release 1.0), +6.5 (release 1.1), sign-off
+     - 0
+     - 0
+     - 8,182.6 and 8,226.1, views equal to ``views/`` and ``views/release_1_1/``
+     - `P25: the release run of release 1.1 <p25-release-1-1.rst>`_

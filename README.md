@@ -9,7 +9,7 @@ behind an AHB-Lite subordinate on the 400 MHz fabric clock. It is hardened as on
 
 ![Routed layout, run P19](runs/p19-routed.png)
 
-**Status: release 1.1 signs off with `--release` (P23 resumed as P24); one clean release run is still owed, and `v1.1` is not tagged.**
+**Status: release 1.1 is released: tag `v1.1`, commit `19356cc`, signed off with `--release` in the release run P25.**
 Release 1.1 adds the AHB ERROR response for unmapped offsets (doc/interface.rst, "An access to an
 unmapped address") as an ECO on release 1.0's final database, with a hold repair to +5 ps at FF
 and the fixes of the review of release 1.0 (doc/design_review.rst, R4-1 to R4-3). Release 1.0's
@@ -18,12 +18,12 @@ new build machine with views equal to `views/` byte for byte. The ECO is a scrip
 database (eco/), with its RTL and bench changes as patches in eco/ and a sign-off configuration of
 its own, `signoff/todorokite_trs_eco.toml`. `make signoff` builds and signs off both releases.
 P22 ran the ECO stages on P20's database in the project's checkout, routing only the nets that the
-ECO changed. The release run P23 (`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` from an empty
-build folder at `c24a124`) signed off release 1.0 and stopped at the ECO's final stage on a missing
-prerequisite. P24 resumed it at `91819f6`, which fixes that, and release 1.1 then gave SIGNOFF PASS
-(31 passed) with `--release`, its views and figures equal to P22's. Both passes did not come from
-one run of one commit, as the requirements ask, so that run is still owed. Figures below name their
-run.
+ECO changed. The release run P25 (`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` at `19356cc`,
+after `git clean -xdf` and from an empty build folder) gave SIGNOFF PASS for release 1.0 (30 passed)
+and for release 1.1 (31 passed) in one run of 2 h 44 min, with every own check of both passing and
+the record check holding every figure to release 1.0's rows from P20 and release 1.1's from P22
+([runs/p25-release-1-1.rst](runs/p25-release-1-1.rst)).
+Figures below name their run.
 
 Release 1.0 is tag `v1.0`, commit `458cfbe` (RTL frozen at `f082466`), signed off at P19 with
 `--release` (30 passed), in two invocations, because sign-off refuses `--record` together with
@@ -65,9 +65,12 @@ whose wires the route clears. The worst hold path at FF moved from `u_intake.bea
 (+0.8 ps, release 1.0) to `u_stage_rf.g_entry[3].stored[84]_reg/SI` (+6.5 ps); the worst setup
 path, `drn_ready` into `u_drain.head_beat[110]_reg`, keeps its wires and its slack. P21 routed every
 signal net again and is recorded in [runs/p20-p21-release-1-1.rst](runs/p20-p21-release-1-1.rst),
-P22 in [runs/p22-eco-route.rst](runs/p22-eco-route.rst). P24 repeated every one of these figures with
-`--release`, and the record check held them to P22's rows
-([runs/p23-p24-release-1-1.rst](runs/p23-p24-release-1-1.rst)).
+P22 in [runs/p22-eco-route.rst](runs/p22-eco-route.rst). P24, and then the release run P25, repeated
+every one of these figures with `--release`, and the record check held them to P22's rows
+([runs/p23-p24-release-1-1.rst](runs/p23-p24-release-1-1.rst), [runs/p25-release-1-1.rst](runs/p25-release-1-1.rst)).
+In P25 the ECO's stages took 1 h 11 min: 24 s functional, 1 min 10 s timing, 26 min 46 s route
+(first attempt, 0 violations), 3 min 13 s retouch (nothing added), 4 min final, and 35 min 30 s for
+views, reference synthesis, sign-off and own checks.
 
 ## Release 1.0
 
@@ -87,8 +90,8 @@ block, with its figures from P19 (`make integration-figures`).
 | `views/todorokite_trs_ss.lib`, `_ff.lib` | Liberty timing models (no internal paths, no power; register-file figures are estimates) | 1.15 MB each |
 
 To build them from a clean checkout: link `build/` to an empty folder outside the checkout and run
-`make signoff NUM_THREADS=8` (about 1 h 50 min and 21 GB at eight threads for release 1.0, and
-about 1 h 10 min more for release 1.1's ECO, its sign-off and own checks, from P23 and P24), or `make views` for the
+`make signoff NUM_THREADS=8` (2 h 44 min and 21.4 GB at eight threads in P25: 1 h 33 min for release
+1.0 with its sign-off and own checks, then 1 h 11 min for release 1.1's ECO, its sign-off and own checks), or `make views` for the
 views alone. `make check-views` holds them to each other and to the flat block's timing.
 
 ## Targets and results
@@ -133,17 +136,14 @@ release 1.0's database with a route of the changed nets alone, the configuration
 `signoff/todorokite_trs_eco.toml` with its `[frozen]` table and goals, `make signoff` building and
 signing off both releases, the view and own checks on the ECO's database, `scan_en` timed against
 `hclk` in shift (R4-1), hold at FF to +6.5 ps with setup +19.4 ps (R4-2), and a formal test of
-mutant 105 (R4-3), in P20 and P22, and both configurations with `--release` in P23 and P24. CI, with release 1.1's bench and the mutant 105 proof, passed 14
+mutant 105 (R4-3), in P20 and P22, and the release run P25 at `19356cc` (tag `v1.1`), in which both
+configurations passed with `--release`. CI, with release 1.1's bench and the mutant 105 proof, passed 14
 checks on `c24a124` in 25 min (beside P23), from a fresh clone with an empty home folder and a
-plain PATH, with the new bench cases and the width-sum formal test.
+plain PATH, with the new bench cases and the width-sum formal test; the project's CI on the landing
+of `19356cc` passed in 1,467 s.
 
 Open, and weaknesses:
 
-- Release 1.1's release run is owed: one clean `make signoff NUM_THREADS=8` with
-  `SIGNOFF_FLAGS=--release` of one commit, after `git clean -xdf` and with an emptied build folder
-  (about 3 h 10 min). P23 was such a run at `c24a124` and stopped at the ECO's final stage, because
-  nothing had made the patched RTL that release 1.0's stamps hash there; P24 finished it from
-  `91819f6` in the same build folder. `v1.1` is not tagged until one run passes both.
 - The route clears, besides the ECO's own nets, two nets that stopped the router on DRT-1231 in
   P21. Which kept wires will stop it is not known ahead of a route: the script clears each net that
   the router names and starts again, at up to 30 minutes an attempt.
