@@ -140,7 +140,8 @@ mutant 105 (R4-3), in P20 and P22, and the release run P25 at `19356cc` (tag `v1
 configurations passed with `--release`. CI, with release 1.1's bench and the mutant 105 proof, passed 14
 checks on `c24a124` in 25 min (beside P23), from a fresh clone with an empty home folder and a
 plain PATH, with the new bench cases and the width-sum formal test; the project's CI on the landing
-of `19356cc` passed in 1,467 s.
+of `19356cc` passed in 1,467 s, and `.ci/run` from a fresh clone of `9c6540c` (after P25) passed 14
+checks in 27 min 32 s.
 
 Open, and weaknesses:
 
