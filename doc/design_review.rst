@@ -155,9 +155,9 @@ the cases R2-1 to R2-5. The last column names the testbench run
      - medium
      - In a stalled cycle with no entry in a closed bin, the oldest open bin
        closes early. This removes the deadlock, but 12 and 13 entries still
-       take about twice as long as 16 on four-handle traffic, so 16 are
+       take about twice as long as 16 on four-handle traffic, so 20 are
        built.
-     - small_file
+     - forward unit test, ``four-handles`` scenario at 12 and 13 entries
    * - R2-5
      - After ``hresetn`` alone the registers read their reset values while
        the core keeps its old settings, and nothing says when the core gets

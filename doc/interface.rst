@@ -418,7 +418,10 @@ returned. It drains as exactly eight beats, groups 0 to 7 in order, with
 group is sent, even one whose mask is 0000. Lane 4g + *i* of the warp is in
 ``drn_data[64i +: 64]``, with ``drn_mask[i]`` set when that lane was
 submitted. The data of a lane that was not submitted is zero. With
-``drn_ready`` held high a warp drains in eight consecutive cycles. The block
+``drn_ready`` held high a warp drains in eight consecutive cycles. With the
+drain idle (no other warp draining or ready and no beat held), a warp's first
+beat is offered five ``clk`` edges after its last return is written into the
+banks. The block
 spends one cycle picking the next warp, so between two warps drained back to
 back the port is idle for one cycle. When several warps are ready, the order
 in which they drain is free.
@@ -438,9 +441,10 @@ ignores the write, and its ``ahb_hresp`` is always OKAY.
 
 Every transfer completes with no wait state, except a counter read while
 STATUS bit 0 is clear. That read holds ``ahb_hreadyout`` low in its data
-phase until the snapshot has crossed back from ``clk``. It takes three or four
-wait states when the crossing is idle, and at most seven when it closely
-follows another counter read or a reset. The value returned is the counter's
+phase until the snapshot has crossed back from ``clk``. It takes four or five
+wait states when its address phase is at least two ``hclk`` cycles after the
+previous counter read completed and at or after edge H + 2, where H is the
+first edge that samples ``hresetn`` high, and at most seven otherwise. The value returned is the counter's
 value at some ``clk`` edge between the read's address phase and its
 completion, and a counter is updated one ``clk`` cycle after its event. A read
 that follows a write on the bus returns the written value.
@@ -507,9 +511,9 @@ or OUTLIM sends all three settings to the core. The age limit is the number
 of cycles a bin may stay open, and a bin opened in cycle *c* with age limit
 *L* closes at the start of cycle *c* + *L* if the limit does not change in
 that time. The outstanding limit bounds the number of messages issued and not
-yet returned. With the crossing idle, the send of a write starts in the cycle
-after its data phase, and the core takes it two or three ``clk`` edges after
-the request rises. The unit test measured 4.3 to 16.8 ns from the write to
+yet returned. With the crossing idle, the request of a write's send rises at
+the second ``hclk`` edge after the write's address phase, and the core takes
+it two or three ``clk`` edges later. The unit test measured 4.3 to 16.8 ns from the write to
 the core.
 
 STATUS bit 0 sets 2 to 3 ``hclk`` cycles after the core enters reset and stays
@@ -517,7 +521,10 @@ set until the core has taken its settings after that reset. Bit 1 is set
 while the core may be using settings other than the registers'. It is set by
 a settings write (a STATUS read that follows the write sees it), by
 ``hresetn``, and whenever bit 0 is set. It clears once the core has
-acknowledged the registers' latest values. When STATUS reads 0 in bits [1:0],
+acknowledged the registers' latest values. With the crossing idle, a STATUS
+read seven or more ``hclk`` cycles after a write's address phase reads bit 1
+clear. When no write is waiting, bit 1 clears one ``hclk`` cycle after bit 0.
+When STATUS reads 0 in bits [1:0],
 the core uses the values in CTRL, AGE and OUTLIM.
 
 
@@ -764,9 +771,11 @@ after any disable. Counters are not touched by ``hresetn``.
 Throughput
 ==========
 
-With ``hit_valid`` held high, intake open, ``msg_ready`` high and returns at a
-fixed latency, a 32-lane warp is accepted in 16 cycles, with at most four live
-handles. A warp drains in 8 beats with ``drn_ready`` high. The workload run of
+With ``hit_valid`` held high, intake open, AGE and OUTLIM at their reset
+values, ``msg_ready`` high, each warp's lanes sent together, at most four
+texture handles over the run and returns at a fixed latency of at most 60
+cycles, a 32-lane warp is accepted in 16 cycles by the 20-entry block built.
+A warp drains in 8 beats with ``drn_ready`` high. The workload run of
 the testbench measures both.
 
 .. list-table::

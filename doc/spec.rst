@@ -534,10 +534,7 @@ Every send carries all three settings. A send starts in three cases:
 
 A cause that arrives while a send is in flight leads to one more send after
 it, loaded from the registers as they then stand. The core therefore always
-ends with the registers' latest values. With the crossing idle, the send of a
-write starts in the cycle after the write's data phase, and the core takes it
-two or three ``clk`` edges after the request rises. In the unit test a write
-reached the core 4.3 to 16.8 ns after it was made.
+ends with the registers' latest values.
 
 A core reset sets the reload request, which is synchronized into ``hclk`` and
 read as STATUS bit 0. Every send carries a reload mark, the synchronized
@@ -807,10 +804,12 @@ simulation.
    * - 20
      - about 820
 
-Every size from 16 entries up carries the full rate. At the first synthesis
-12, 16 and 20 entries gave 41,501, 44,432 and 47,632 cells, about 780 cells
-an entry. We build 20 entries, because that is the size nearest the planned
-50,000 placed cells and more bins can then wait for partners when many
+On this traffic every size from 16 entries up carries the full rate. With four
+handles drawn at random, 16 to 19 entries can still lose a cycle in a warp, so
+only the 20 entries built carry the full rate in every case. At the first
+synthesis 12, 16 and 20 entries gave 41,501, 44,432 and 47,632 cells, about
+780 cells an entry. We build 20 entries, because that is the size nearest the
+planned 50,000 placed cells and more bins can then wait for partners when many
 handles are live, which raises the packing density.
 
 Message output queue
