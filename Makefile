@@ -19,7 +19,7 @@ export TMPDIR ?= /tmp
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-test early ci-flow FORCE
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-test check-utilization-test early ci-flow FORCE
 
 # Design sources, from design.json where it exists
 ifneq ($(wildcard design.json),)
@@ -76,8 +76,10 @@ ASPECT := 1.3
 CORE_MARGIN := 2.16
 MACRO_CHANNEL := 8.0
 MACRO_HALO := 1.08
-UTILIZATION_MIN ?= 0.0
-UTILIZATION_MAX ?= 0.70
+# Utilization at global placement: the final window less the growth after it (design
+# specification, Outline)
+UTILIZATION_MIN ?= 0.508
+UTILIZATION_MAX ?= 0.518
 SCAN_CHAIN_MAX := 500
 PLACE_DENSITY ?= 0.65
 
@@ -174,7 +176,18 @@ all: place
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/place/$(TOP).odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/place/global.odb
+
+# The check must reject a placed database with a fifth more standard-cell area
+check-utilization-test: $(BUILD)/ci_flow/$(TOP).odb
+	@mkdir -p $(BUILD)/check_utilization_test
+	$(OPENROAD_PYTHON) tests/cases/check_floorplan_grown_area.py $< $(BUILD)/check_utilization_test/grown.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/check_utilization_test/grown.odb \
+	    > $(BUILD)/check_utilization_test/grown.log 2>&1; then \
+	  grep utilization $(BUILD)/check_utilization_test/grown.log; echo "check_floorplan passed the grown cell area"; exit 1; \
+	elif grep -q '^FAIL utilization' $(BUILD)/check_utilization_test/grown.log; then \
+	  grep '^FAIL' $(BUILD)/check_utilization_test/grown.log; echo "check_floorplan rejected the grown cell area as it should"; \
+	else cat $(BUILD)/check_utilization_test/grown.log; echo "check_floorplan failed for another reason"; exit 1; fi
 
 # The check must reject a database with one pin moved to the north edge
 check-floorplan-test: $(BUILD)/place/$(TOP).odb

@@ -933,6 +933,21 @@ the needed area. The east and west margins come out 3.348 um wide, against
    * - Utilization at P5's cell area
      - 56.01%
 
+Utilization windows
+-------------------
+
+The own check holds the final layout to 55.5% to 56.5% of the core, standard
+cells, taps and macros counted together. CI sees the design only at global
+placement, before the tie cells, port buffers, scan-enable tree, repair, clock
+tree, hold buffers and ECO add their area. The released design measures
+51.38% there (P33) and 56.07% on its final layout (P19), so the steps after
+global placement add 4.69 points. CI and ``make check-floorplan`` therefore
+hold the design at global placement to the final window less 4.69 points,
+rounded to a tenth of a point: 50.8% to 51.8%. A design outside it ends
+outside the final window unless the later steps add less than they did for
+the released design. A fifth more standard-cell area, for example, reads
+about 60% at global placement.
+
 Flow margins
 ------------
 

@@ -57,8 +57,10 @@ foreach inst $macros {
 # Global placement as in the place stage
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7*}
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
 estimate_parasitics -placement
 write_db $::env(STAGE_DIR)/$top.odb
 

@@ -62,6 +62,7 @@ step "signoff early" signoff run signoff/todorokite_trs.toml --early "$build/ci_
   -j "$threads" --out "$build/signoff/ci.early"
 step "floorplan targets" env STAGE_DIR="$build/ci_flow" openroad -python -exit scripts/check_floorplan.py \
   "$build/ci_flow/todorokite_trs.odb"
+step "floorplan check rejects grown area" make BUILD="$build" check-utilization-test
 
 echo
 for name in "${failures[@]}"; do
