@@ -10,7 +10,7 @@ of P16's flow through its first global route. P18 routes P17's clock-tree databa
 route in a process of its own and builds the views, and P19 is the release run: ``make signoff`` with
 ``--record --release`` in the project's checkout after ``git clean -xdf``, with an empty build folder.
 P20 builds release 1.0 again on a new build machine, and P21 runs the release 1.1 ECO on P20's final
-database. P25 is release 1.1's release run, as P19 was release 1.0's. P26 to P32 are runs of the 1.20 GHz grade (release 1.2) at 833 ps, in build folders of their own beside the project's checkout: P27 at eight threads, P28 at four, P29 at three, P31 and P32 at seven; P26 and P30 are timing and repair sessions on other runs' databases. Slack is in ps at the slow corner
+database. P25 is release 1.1's release run, as P19 was release 1.0's. P26 to P32 are runs of the 1.20 GHz grade (release 1.2) at 833 ps, in build folders of their own beside the project's checkout: P27 at eight threads, P28 at four, P29 at three, P31 and P32 at seven; P26 and P30 are timing and repair sessions on other runs' databases. P33 rebuilds release 1.0 through placement at eight threads and runs CI's flow at four. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -361,3 +361,13 @@ beside this table.
      - n/a
      - 7,632.5 placed, 8,197.4 tree (56.2%)
      - `P27 to P32: first pass and cell area <p27-p32-grade-area.rst>`_
+   * - P33
+     - ``3ebffb3`` (release 1.0's place stage, eight threads), ``48f1c0f`` (CI's flow, four threads)
+     - release 1.0 through placement, and CI's flow to global placement, for the placed utilization window
+     - +0.4 placed
+     - 0 placed
+     - -0.4 placed
+     - not routed
+     - not routed
+     - 7,585.3 placed; 51.38% at global placement in both (8,689.9 um² with taps and macros)
+     - none; the derivation is in the design specification (Utilization windows)

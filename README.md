@@ -203,9 +203,9 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
-| `make check-floorplan` | Utilization, aspect, pin edges, macro placement and layers on the placed database |
+| `make check-floorplan` | Utilization (50.8% to 51.8%), aspect, pin edges, macro placement and layers on the place stage's global placement database |
 | `make views` | Hand-off views of the final database into `build/views/`; `make check-views` holds them to each other and to the flat block's timing, and `make clock-report` gives insertion delay and skew |
 | `make integration-figures` | Writes doc/integration_figures.rst, the integration notes' tables, from a finished `make signoff`'s build folder |
 | `make signoff` | Rebuilds release 1.0 to GDS and the views, runs `signoff run signoff/todorokite_trs.toml`, the own checks (utilization, Vt mix, gating, four-state reset, scan shift, views) and the clock report, then builds release 1.1's ECO and does the same for it (`make eco-signoff`), then the 1.20 GHz grade's two configurations, own checks and drop-in check (`make grade-signoff`); with `-j2` the grade's flow runs beside release 1.0's; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` holds the release bars |
