@@ -203,7 +203,7 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area |
+| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area; `.ci/run` from a fresh clone of `b070bbd` printed 51.4% there and 60.1% for the copy, and passed 19 checks in 41 min 31 s beside a detailed route at seven threads |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
 | `make check-floorplan` | Utilization (50.8% to 51.8%), aspect, pin edges, macro placement and layers on the place stage's global placement database |
 | `make views` | Hand-off views of the final database into `build/views/`; `make check-views` holds them to each other and to the flat block's timing, and `make clock-report` gives insertion delay and skew |
