@@ -9,6 +9,9 @@ MACRO_GATE_CELL := ICGx3_ASAP7_75t_L
 SETUP_MARGIN_PS ?= 0
 HOLD_MARGIN_PS ?= 5
 
+# Scan chains keep their stitched order through the tree unless this is 1 (flow/scan_reorder.tcl)
+SCAN_REORDER ?= 0
+
 # Half the delay of one BUFx4 at SS: a gated branch earlier than this gets a delay buffer
 GATE_BALANCE_PS := 12
 
@@ -37,7 +40,7 @@ ECO_HOLD_MARGIN_PS := 5
 ECO_SPLIT_LOADS := 64
 
 export ROUTE_SETUP_MARGIN_PS MACRO_HOLD_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT
-export ECO_SPLIT_LOADS ECO_SWAP_REACH_PS MACRO_GATE_CELL ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
+export SCAN_REORDER ECO_SPLIT_LOADS ECO_SWAP_REACH_PS MACRO_GATE_CELL ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS SCAN_CLOCKS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GATE_BALANCE_PS ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
 
 .PHONY: scan cts route eco slew final check-scan check-scan-test
 
@@ -54,7 +57,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.hash | $(BUILD)/place/$(TOP).odb
 
 # Clock tree and repair on propagated clocks
 $(BUILD)/cts/inputs.hash: $(BUILD)/scan/inputs.hash FORCE
-	$(call stamp,$(CTS_BUFFERS) $(MACRO_GATE_CELL) $(GATE_BALANCE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS),$< flow/common.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC))
+	$(call stamp,$(CTS_BUFFERS) $(MACRO_GATE_CELL) $(GATE_BALANCE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_REORDER),$< flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/report_timing.tcl $(SDC_FUNC))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.hash | $(BUILD)/scan/$(TOP).odb
 	rm -f $(@D)/metrics.txt $(@D)/time*.txt

@@ -43,6 +43,11 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 write_db $::env(STAGE_DIR)/tree.odb
 
+# Scan chains in clock-leaf order, where the flow asks for it
+if {$::env(SCAN_REORDER)} {
+  source flow/scan_reorder.tcl
+}
+
 # Propagated clocks: the SDC moves the port budgets onto the tree once this is set. scan_en stays
 # free, so that hold repair also covers its paths to the scan flops and clock gates.
 set ::clock_tree_built 1

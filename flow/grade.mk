@@ -6,7 +6,7 @@ GRADE_STAGE_ENTRIES := 20
 GRADE_SDC_FUNC := constraints/$(TOP)_1200.func.sdc
 
 # Run label in the headers of the grade's views, committed in views/release_1_2/
-GRADE_VIEWS_RUN ?= P32
+GRADE_VIEWS_RUN ?= P35
 
 # A port buffer drives one port register or one pin, and BUFx2 does that within the slew limit.
 # Release 1.0's 1,341 BUFx4 port buffers hold 137 um2, and BUFx2 saves 39 um2 of it.
@@ -17,6 +17,11 @@ GRADE_PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 # HB4xp67 (0.102 um2), the cell that repair picks when every HB cell is free. On that database,
 # repair to +5 ps took 155.5 um2 of HB1xp67 against 194.4 um2 of HB4xp67.
 GRADE_HOLD_BUFFER_CELLS := HB1xp67_ASAP7*
+
+# Scan chains in clock-leaf order once the tree is built. Before hold repair at FF on P34's tree,
+# 773 scan inputs missed 5 ps of hold, each on a link between two leaf nets, and none of the 4,022
+# links within one leaf did.
+GRADE_SCAN_REORDER := 1
 
 # The grade keeps 5 ps of hold at FF, as release 1.1 does, where release 1.0 stops at 0. Its closing
 # ECO repairs to 7 ps, since the route of the changed nets moves hold by a few ps (release 1.1's
@@ -33,7 +38,7 @@ GRADE_THREADS := 7
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) NUM_THREADS=$(GRADE_THREADS) RTL_FILES="$(GRADE_RTL_FILES)" \
   STAGE_ENTRIES=$(GRADE_STAGE_ENTRIES) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) SDC_FUNC=$(GRADE_SDC_FUNC) \
   VIEWS_RUN=$(GRADE_VIEWS_RUN) PORT_BUFFER_CELL=$(GRADE_PORT_BUFFER_CELL) \
-  HOLD_BUFFER_CELLS="$(GRADE_HOLD_BUFFER_CELLS)"
+  HOLD_BUFFER_CELLS="$(GRADE_HOLD_BUFFER_CELLS)" SCAN_REORDER=$(GRADE_SCAN_REORDER)
 
 # The closing ECO below takes the place of release 1.0's ECO and slew stages
 GRADE_MAKE_FINAL = $(GRADE_MAKE) -o $(GRADE)/slew/$(TOP).odb -o $(GRADE)/final/$(TOP).odb
