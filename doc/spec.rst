@@ -1141,8 +1141,8 @@ settings from ``flow/grade.mk`` into ``build/release_1_2/``. No script is
 copied for it.
 
 The grade's settings differ from release 1.0's in the table below. Port
-buffers and hold buffers change to keep the grade inside the utilization
-window, because the first pass at 833 ps with release 1.0's settings (P27)
+buffers, hold buffers and the scan order change to keep the grade inside the
+utilization window, because the first pass at 833 ps with release 1.0's settings (P27)
 reached 56.5% at the clock tree, where release 1.0 had 55.8%.
 
 ======================  ====================  ===========================================
@@ -1153,6 +1153,7 @@ Core period             909 ps                833 ps, in synthesis and in the SD
 Functional SDC          ``todorokite_trs``    ``todorokite_trs_1200``
 Port buffers            ``BUFx4``             ``BUFx2`` (P29)
 Hold buffers            any ``HB`` cell       ``HB1xp67`` only (P30)
+Scan order after tree   as stitched           one clock leaf at a time (P35)
 Closing ECO             new route of all      setup to 5 ps, hold to 7 ps, route of the
                         nets                  changed nets alone (P27)
 Threads                 8                     7, beside release 1.0 in ``make -j2``
@@ -1164,6 +1165,16 @@ A port buffer drives one port register or one pin, which a
 where one or two ``HB1xp67`` (0.058 um², 10 to 14 ps at FF) do the work of
 one ``HB4xp67`` (0.102 um²), the cell that repair picks when every ``HB``
 cell is free.
+
+The scan stage stitches the chains by location before the tree exists, so a
+chain changes leaf net about every second flop. At FF such a link misses hold
+by the skew between the two leaves, which is largest between a gated branch
+and a free one, and no link within one leaf missed it on P34's tree. Once the
+tree is built the grade therefore takes each chain's flops one leaf net at a
+time (``flow/scan_reorder.tcl``). Each chain keeps its flops and both ends, so
+the chain list, the lengths and the inversion stay as the scan stage wrote
+them. On P35 this doubled the links within one leaf and cut the cell area
+after the tree by 118 um², at the cost of 9,500 um of longer scan wires.
 
 Release 1.0's ECO stage lays every signal net again after its buffers, and
 on P27 that moved the misses instead of closing them. The grade's closing ECO

@@ -10,7 +10,7 @@ of P16's flow through its first global route. P18 routes P17's clock-tree databa
 route in a process of its own and builds the views, and P19 is the release run: ``make signoff`` with
 ``--record --release`` in the project's checkout after ``git clean -xdf``, with an empty build folder.
 P20 builds release 1.0 again on a new build machine, and P21 runs the release 1.1 ECO on P20's final
-database. P25 is release 1.1's release run, as P19 was release 1.0's. P26 to P32 are runs of the 1.20 GHz grade (release 1.2) at 833 ps, in build folders of their own beside the project's checkout: P27 at eight threads, P28 at four, P29 at three, P31 and P32 at seven; P26 and P30 are timing and repair sessions on other runs' databases. P33 rebuilds release 1.0 through placement at eight threads and runs CI's flow at four. Slack is in ps at the slow corner
+database. P25 is release 1.1's release run, as P19 was release 1.0's. P26 to P32, P34 and P35 are runs of the 1.20 GHz grade (release 1.2) at 833 ps, in build folders of their own beside the project's checkout: P27 at eight threads, P28 at four, P29 at three, P31, P32, P34 and P35 at seven; P26 and P30 are timing and repair sessions on other runs' databases, and P35 starts from P34's scan database. P33 rebuilds release 1.0 through placement at eight threads and runs CI's flow at four. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -371,3 +371,23 @@ beside this table.
      - not routed
      - 7,585.3 placed; 51.38% at global placement in both (8,689.9 um² with taps and macros)
      - none; the derivation is in the design specification (Utilization windows)
+   * - P34
+     - ``3ebffb3``
+     - P32's settings again: placed and scanned as P32; the tree stage stopped at its last report when its script was edited during the run
+     - -0.1 placed
+     - -0.1 placed
+     - -0.5 placed
+     - not routed
+     - not routed
+     - 7,632.5 placed
+     - `P34 and P35: leaf-ordered scan <p34-p35-scan-order.rst>`_
+   * - P35
+     - ``cce05ce``
+     - the grade with scan chains in clock-leaf order after the tree: clock tree, global and detailed route, closing ECO timing step; the ECO route was still running
+     - -7.6 tree, -7.3 global route, -12.7 routed, +3.3 after the ECO's first timing step
+     - -20 tree
+     - +3.5 tree, +1.7 global route, -3.1 routed, +7.0 after the ECO's first timing step
+     - 0
+     - 0 routed
+     - 8,079.4 tree (55.5%)
+     - `P34 and P35: leaf-ordered scan <p34-p35-scan-order.rst>`_

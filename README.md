@@ -47,17 +47,21 @@ limits, and `signoff/todorokite_trs_1200_sheet.toml` against the sheet's 1.10 GH
 | P26 | Release 1.1's routed database at 833 ps: -56.6 ps worst (`drn_ready` into the drain's head beat), 1,068 failing endpoints, -17.8 ns ([record](runs/p26-grade-gap.rst)) |
 | P27 | Release 1.0's settings at 833 ps: placed +0.4 ps, -10.0 ps after the tree, 0 DRC after routing, but 56.5% utilization at the tree and 56.9% at the end, and -12.2 ps / -10.5 ps after release 1.0's ECO, which lays every net again ([record](runs/p27-p32-grade-area.rst)) |
 | P28 to P31 | `BUFx2` port buffers (-39 um2) and `HB1xp67` hold cells (-39 um2 of hold repair) are taken into the grade. Global placement without its kept buffers saved 36 um2 but lengthened the wires by 30%, and P31, which had it, did not finish its detailed route in 2 h 50 min, so it was dropped |
-| P32 | The grade as `flow/grade.mk` builds it, at seven threads: placed -0.1 ps, -10.2 ps after the tree at 56.2% utilization (release 1.0: 55.8%), +11.7 ps of setup at global route; its detailed route was stopped in its first iteration when the session's time ran out, and the closing ECO has not run on it |
+| P32 | The grade with `BUFx2` port buffers and `HB1xp67` hold cells, at seven threads: placed -0.1 ps, -10.2 ps after the tree at 56.2% utilization (release 1.0: 55.8%), +11.7 ps of setup at global route; its detailed route was stopped in its first iteration when the session's time ran out |
+| P34 | P32's settings again: placed as P32. Before hold repair on its tree, 773 scan inputs missed 5 ps of hold at FF, each on a chain link between two clock leaf nets, and none of the 4,022 links within one leaf did ([record](runs/p34-p35-scan-order.rst)) |
+| P35 | The grade as `flow/grade.mk` now builds it, with the scan chains taken one clock leaf at a time after the tree: 8,079.4 um2 and 55.5% after the tree (118 um2 and 0.7 points under P32), -7.6 ps; routed with 0 violations in 2 h 18 min; the closing ECO's first round took setup from -12.7 to +3.3 ps and hold from -3.1 to +7.0 ps on the extracted wires. Its route of the changed nets, the second round, the final stage, the views and sign-off had not finished |
 
 CI now also checks the grade's lock and design description in both configurations and the drop-in check's failure test; `.ci/run` from a fresh clone of `952f816`, with an empty home folder and a plain PATH, passed 18 checks in 19 min 13 s.
 
-Open for release 1.2: a detailed route and closing ECO of P32's settings (written, and tried only as a timing
-step on P27's routed database), its sign-off in both configurations, the own checks and the drop-in
-check on its views, the views in `views/release_1_2/`, its rows in `runs/signoff.csv`, and the
-release run. Utilization is expected to end near 56.7%, above the own check's 56.5%, after the two
-area settings that held (P32's record gives the reckoning); a third lever at a cause that a report
-shows is still to be found, among the hold cells that scan chains need (about 550 shift-path
-endpoints miss hold at FF before repair on P27's tree) and the 369 tie cells.
+![The grade's routed layout, run P35](runs/p35-routed.png)
+
+Open for release 1.2: the end of P35's closing ECO, its final database and views (none has been
+built), its sign-off in both configurations, the own checks and the drop-in check on its views,
+the views in `views/release_1_2/`, its rows in `runs/signoff.csv`, and the release run. After the
+tree P35 sits 0.7 points under P32, so the final utilization is expected near 56.0%, inside the own
+check's window, but no final database has measured it. The leaf-ordered chains lengthened the scan
+wires from 16,244 um to 25,710 um, and P35's detailed route took 2 h 18 min, with a CI run beside it for its first 80 minutes, where
+P27's took 61 min.
 
 ## Release 1.1
 
