@@ -421,10 +421,9 @@ submitted. The data of a lane that was not submitted is zero. With
 ``drn_ready`` held high a warp drains in eight consecutive cycles. With the
 drain idle (no other warp draining or ready and no beat held), a warp's first
 beat is offered five ``clk`` edges after its last return is written into the
-banks. The block
-spends one cycle picking the next warp, so between two warps drained back to
-back the port is idle for one cycle. When several warps are ready, the order
-in which they drain is free.
+banks. The block spends one cycle picking the next warp, so between two warps
+drained back to back the port is idle for one cycle. When several warps are
+ready, the order in which they drain is free.
 
 
 AHB registers
@@ -440,14 +439,15 @@ below). Release 1.0 answers it with OKAY and no wait state, returns zero and
 ignores the write, and its ``ahb_hresp`` is always OKAY.
 
 Every transfer completes with no wait state, except a counter read while
-STATUS bit 0 is clear. That read holds ``ahb_hreadyout`` low in its data
-phase until the snapshot has crossed back from ``clk``. It takes four or five
-wait states when its address phase is at least two ``hclk`` cycles after the
+STATUS bit 0 is clear. That read holds ``ahb_hreadyout`` low in its data phase
+until the snapshot has crossed back from ``clk``. It takes four or five wait
+states when its address phase is at least two ``hclk`` cycles after the
 previous counter read completed and at or after edge H + 2, where H is the
-first edge that samples ``hresetn`` high, and at most seven otherwise. The value returned is the counter's
-value at some ``clk`` edge between the read's address phase and its
-completion, and a counter is updated one ``clk`` cycle after its event. A read
-that follows a write on the bus returns the written value.
+first edge that samples ``hresetn`` high, and at most seven otherwise. The
+value returned is the counter's value at some ``clk`` edge between the read's
+address phase and its completion, and a counter is updated one ``clk`` cycle
+after its event. A read that follows a write on the bus returns the written
+value.
 
 .. list-table::
    :header-rows: 1
@@ -507,25 +507,24 @@ that follows a write on the bus returns the written value.
 
 CTRL, AGE and OUTLIM are reset by ``hresetn``. The counters are 32 bits wide,
 live on ``clk``, wrap, and are cleared only by ``rst_n``. A write to CTRL, AGE
-or OUTLIM sends all three settings to the core. The age limit is the number
-of cycles a bin may stay open, and a bin opened in cycle *c* with age limit
-*L* closes at the start of cycle *c* + *L* if the limit does not change in
-that time. The outstanding limit bounds the number of messages issued and not
-yet returned. With the crossing idle, the request of a write's send rises at
-the second ``hclk`` edge after the write's address phase, and the core takes
-it two or three ``clk`` edges later. The unit test measured 4.3 to 16.8 ns from the write to
-the core.
+or OUTLIM sends all three settings to the core. The age limit is the number of
+cycles a bin may stay open, and a bin opened in cycle *c* with age limit *L*
+closes at the start of cycle *c* + *L* if the limit does not change in that
+time. The outstanding limit bounds the number of messages issued and not yet
+returned. With the crossing idle, the request of a write's send rises at the
+second ``hclk`` edge after the write's address phase, and the core takes it
+two or three ``clk`` edges later. The unit test measured 4.3 to 16.8 ns from
+the write to the core.
 
 STATUS bit 0 sets 2 to 3 ``hclk`` cycles after the core enters reset and stays
-set until the core has taken its settings after that reset. Bit 1 is set
-while the core may be using settings other than the registers'. It is set by
-a settings write (a STATUS read that follows the write sees it), by
-``hresetn``, and whenever bit 0 is set. It clears once the core has
-acknowledged the registers' latest values. With the crossing idle, a STATUS
-read seven or more ``hclk`` cycles after a write's address phase reads bit 1
-clear. When no write is waiting, bit 1 clears one ``hclk`` cycle after bit 0.
-When STATUS reads 0 in bits [1:0],
-the core uses the values in CTRL, AGE and OUTLIM.
+set until the core has taken its settings after that reset. Bit 1 is set while
+the core may be using settings other than the registers'. It is set by a
+settings write (a STATUS read that follows the write sees it), by ``hresetn``,
+and whenever bit 0 is set. It clears once the core has acknowledged the
+registers' latest values. With the crossing idle, a STATUS read seven or more
+``hclk`` cycles after a write's address phase reads bit 1 clear. When no write
+is waiting, bit 1 clears one ``hclk`` cycle after bit 0. When STATUS reads 0
+in bits [1:0], the core uses the values in CTRL, AGE and OUTLIM.
 
 
 Where requests meet
