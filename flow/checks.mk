@@ -97,8 +97,10 @@ SIGNOFF_NEXT :=
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: $(BUILD)/final/$(TOP).odb
+# Release 1.0's sign-off and own checks, then those of the releases built on it. make signoff runs
+# this beside the 1.20 GHz grade's flow (flow/grade.mk).
+.PHONY: signoff signoff-release
+signoff-release: $(BUILD)/final/$(TOP).odb
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS) $(SIGNOFF_REPORTS) $(SIGNOFF_NEXT); do \

@@ -95,15 +95,36 @@ grade-signoff: $(GRADE)/views/report.txt
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
-SIGNOFF_NEXT += grade-signoff
+# make -j2 signoff runs release 1.0's and 1.1's sign-off (signoff-release) beside the grade's flow,
+# each to its end whatever the other does, and then the grade's sign-off where its flow has finished.
+# A failure in either branch fails the run. Without -j2 the branches run one after the other.
+SIGNOFF_STATUS := $(BUILD)/signoff_status
 
-# With make -j2 signoff the grade's flow runs beside release 1.0's
-signoff: $(GRADE)/views/report.txt
+.PHONY: signoff-release-branch grade-flow-branch
+signoff-release-branch: $(ECO)/design.json
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/release.failed
+	@$(MAKE) --no-print-directory signoff-release || touch $(SIGNOFF_STATUS)/release.failed
+
+grade-flow-branch: $(GRADE)/design.json
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/grade_flow.failed
+	@$(MAKE) --no-print-directory $(GRADE)/views/report.txt || touch $(SIGNOFF_STATUS)/grade_flow.failed
+
+signoff: signoff-release-branch grade-flow-branch
+	@status=0; \
+	if [ -e $(SIGNOFF_STATUS)/release.failed ]; then echo "FAIL signoff-release"; status=1; fi; \
+	if [ -e $(SIGNOFF_STATUS)/grade_flow.failed ]; then \
+	  echo "FAIL release 1.2 flow: the grade has no views, so its sign-off, own checks and drop-in check did not run"; \
+	  status=1; \
+	else \
+	  $(MAKE) --no-print-directory grade-signoff || { echo "FAIL grade-signoff"; status=1; }; \
+	fi; \
+	exit $$status
 
 # Closing ECO on the routed database. Release 1.0's buffer round lays every signal net again, and on
 # P27 that took setup from -5.8 to -12.2 ps and hold from -2.1 to -10.5 ps at a few new endpoints.
-# The grade repairs on its extracted wires by release 1.1's ECO steps instead: setup by threshold
-# swaps, buffers and pin swaps to 5 ps, hold to 7 ps with 2 ps of setup kept, and a detailed route
+# The grade repairs on its extracted wires by release 1.1's ECO steps instead: setup by removing
+# buffers, threshold swaps and pin swaps to 5 ps (eco/timing.tcl says why it inserts no setup
+# buffers), hold to 7 ps with 2 ps of setup kept, and a detailed route
 # of the changed nets alone with every other wire kept. A second round mends what the new wires
 # move, and a round that changes no net goes on without a route.
 GRADE_ECO_SETUP_PS := 5

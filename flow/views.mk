@@ -100,7 +100,7 @@ VIEWS_OUTPUTS := $(addprefix $(BUILD)/views/$(TOP),.gds .lef .v .pg.v .max.spef 
 $(VIEWS_OUTPUTS): $(BUILD)/views/report.txt ;
 
 # Sign-off compares the committed views with these
-signoff: views
+signoff-release: views
 
 # Each check of the views must reject a corrupted input: a pin off its place in the abstract, a model
 # without one setup arc, a model whose parent reads 1 ps more setup slack at hit_valid than the flat

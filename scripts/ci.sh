@@ -56,6 +56,9 @@ step "drop-in check rejects faults" make BUILD="$build" check-dropin-test
 step "signoff design, release 1.2 at 1.10 GHz" signoff run signoff/todorokite_trs_1200_sheet.toml --only lock,design \
   -j "$threads" --out "$build/signoff/ci.release_1_2_sheet"
 
+# make -j2 signoff runs release 1.0's and 1.1's sign-off beside the grade's flow, each to its end
+step "signoff branches" env BUILD_DIR="$build/signoff_branches" bash tests/signoff_branches/run.sh
+
 # Flow through global placement, then constraints, taps and floorplan targets on that database
 step "flow to global placement" make BUILD="$build" NUM_THREADS="$threads" ci-flow
 step "signoff early" signoff run signoff/todorokite_trs.toml --early "$build/ci_flow/todorokite_trs.odb" \
