@@ -1156,7 +1156,7 @@ Hold buffers            any ``HB`` cell       ``HB1xp67`` only (P30)
 Scan order after tree   as stitched           one clock leaf at a time (P35)
 Closing ECO             new route of all      setup to 5 ps, hold to 7 ps, route of the
                         nets                  changed nets alone (P27)
-Threads                 8                     7, beside release 1.0 in ``make -j2``
+Threads                 8                     7, beside release 1.0 in ``make -j2 signoff``
 ======================  ====================  ===========================================
 
 A port buffer drives one port register or one pin, which a
@@ -1179,7 +1179,10 @@ after the tree by 118 um², at the cost of 9,500 um of longer scan wires.
 Release 1.0's ECO stage lays every signal net again after its buffers, and
 on P27 that moved the misses instead of closing them. The grade's closing ECO
 uses release 1.1's ECO steps on the routed database. It repairs setup to
-5 ps by threshold swaps, buffers and pin swaps, and hold to 7 ps with 2 ps of
-setup kept, then routes only the changed nets with every other wire kept, in
-two rounds. The grade holds 5 ps of hold at FF, as release 1.1 does, and the
+5 ps by threshold swaps and pin swaps, and hold to 7 ps with 2 ps of setup
+kept, then routes only the changed nets with every other wire kept, in two
+rounds. Its setup repair neither removes nor inserts buffers: on a routed
+database the repair builds the buffer tree of a buffer's net from the global
+route of that net, and where that route does not reach every pin of the net
+the tool stops the run (RSZ-0074). The grade holds 5 ps of hold at FF, as release 1.1 does, and the
 2 ps above that allow for the new wires.

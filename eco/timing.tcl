@@ -41,16 +41,16 @@ set cells_before [lsort $cells_before]
 remove_fillers
 global_route -start_incremental
 
-# Setup repair, where asked for, by removing buffers, threshold swaps and pin swaps. A resized cell
-# would move its pins under kept wires, so sizing is left out. Buffering is left out too: on a routed
-# database repair_timing builds a net's buffer tree from the net's global route, and where that route
-# does not reach every pin of the net the tool stops the run (RSZ-0074).
+# Setup repair, where asked for, by threshold swaps and pin swaps. A resized cell would move its pins
+# under kept wires, so sizing is left out. Buffer removal and buffering are left out too: on a routed
+# database repair_timing builds the buffer tree of a buffer's net from the global route of that net,
+# and where that route does not reach every pin of the net the tool stops the run (RSZ-0074).
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 if {$::env(ECO_SETUP_REPAIR_PS) ne ""} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_REPAIR_PS) -repair_tns 100 -sequence unbuffer,vt_swap,swap \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_REPAIR_PS) -repair_tns 100 -sequence vt_swap,swap \
     -skip_gate_cloning -skip_size_down -skip_last_gasp
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -setup_margin $::env(ECO_SETUP_KEEP_PS)

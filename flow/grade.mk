@@ -122,9 +122,9 @@ signoff: signoff-release-branch grade-flow-branch
 
 # Closing ECO on the routed database. Release 1.0's buffer round lays every signal net again, and on
 # P27 that took setup from -5.8 to -12.2 ps and hold from -2.1 to -10.5 ps at a few new endpoints.
-# The grade repairs on its extracted wires by release 1.1's ECO steps instead: setup by removing
-# buffers, threshold swaps and pin swaps to 5 ps (eco/timing.tcl says why it inserts no setup
-# buffers), hold to 7 ps with 2 ps of setup kept, and a detailed route
+# The grade repairs on its extracted wires by release 1.1's ECO steps instead: setup by threshold
+# swaps and pin swaps to 5 ps (eco/timing.tcl says why it neither removes nor inserts buffers for
+# setup), hold to 7 ps with 2 ps of setup kept, and a detailed route
 # of the changed nets alone with every other wire kept. A second round mends what the new wires
 # move, and a round that changes no net goes on without a route.
 GRADE_ECO_SETUP_PS := 5

@@ -207,12 +207,12 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area; `.ci/run` from a fresh clone of `b070bbd` printed 51.4% there and 60.1% for the copy, and passed 19 checks in 41 min 31 s beside a detailed route at seven threads |
+| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, the test of `make signoff`'s two branches (`tests/signoff_branches/run.sh`), and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area; `.ci/run` from a fresh clone of `b070bbd` printed 51.4% there and 60.1% for the copy, and passed 19 checks in 41 min 31 s beside a detailed route at seven threads |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
 | `make check-floorplan` | Utilization (50.8% to 51.8%), aspect, pin edges, macro placement and layers on the place stage's global placement database |
 | `make views` | Hand-off views of the final database into `build/views/`; `make check-views` holds them to each other and to the flat block's timing, and `make clock-report` gives insertion delay and skew |
 | `make integration-figures` | Writes doc/integration_figures.rst, the integration notes' tables, from a finished `make signoff`'s build folder |
-| `make signoff` | Rebuilds release 1.0 to GDS and the views, runs `signoff run signoff/todorokite_trs.toml`, the own checks (utilization, Vt mix, gating, four-state reset, scan shift, views) and the clock report, then builds release 1.1's ECO and does the same for it (`make eco-signoff`), then the 1.20 GHz grade's two configurations, own checks and drop-in check (`make grade-signoff`); with `-j2` the grade's flow runs beside release 1.0's; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` holds the release bars |
+| `make signoff` | Rebuilds release 1.0 to GDS and the views, runs `signoff run signoff/todorokite_trs.toml`, the own checks (utilization, Vt mix, gating, four-state reset, scan shift, views) and the clock report, then builds release 1.1's ECO and does the same for it (`make eco-signoff`), all of which `make signoff-release` runs alone; beside that branch it runs the 1.20 GHz grade's flow to its views, and then, where that flow finished, the grade's two configurations, own checks and drop-in check (`make grade-signoff`). With `-j2` the two branches run side by side; each runs to its end whatever the other does, and a failure in either fails the run. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` holds the release bars |
 | `make eco-final`, `make eco-views`, `make eco-checks` | Release 1.1's ECO stages to the final database, its views, and its own checks, in `build/release_1_1/` |
 | `make grade-views`, `make grade-checks`, `make grade-signoff` | Release 1.2's flow to its views, its own checks and drop-in check, and its sign-off, in `build/release_1_2/`; `make grade-STAGE` runs one of release 1.0's stages (place, cts, route) for the grade |
 | `make endpoint-groups` | Failing setup endpoints at 833 ps by register group, of any database (`GROUPS_DB`, `GROUPS_SPEF`) |
