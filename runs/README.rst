@@ -10,7 +10,7 @@ of P16's flow through its first global route. P18 routes P17's clock-tree databa
 route in a process of its own and builds the views, and P19 is the release run: ``make signoff`` with
 ``--record --release`` in the project's checkout after ``git clean -xdf``, with an empty build folder.
 P20 builds release 1.0 again on a new build machine, and P21 runs the release 1.1 ECO on P20's final
-database. P25 is release 1.1's release run, as P19 was release 1.0's. P26 to P32, P34 and P35 are runs of the 1.20 GHz grade (release 1.2) at 833 ps, in build folders of their own beside the project's checkout: P27 at eight threads, P28 at four, P29 at three, P31, P32, P34 and P35 at seven; P26 and P30 are timing and repair sessions on other runs' databases, and P35 starts from P34's scan database. P33 rebuilds release 1.0 through placement at eight threads and runs CI's flow at four. Slack is in ps at the slow corner
+database. P25 is release 1.1's release run, as P19 was release 1.0's. P26 to P32, P34 and P35 are runs of the 1.20 GHz grade (release 1.2) at 833 ps, in build folders of their own beside the project's checkout: P27 at eight threads, P28 at four, P29 at three, P31, P32, P34 and P35 at seven; P26 and P30 are timing and repair sessions on other runs' databases, and P35 starts from P34's scan database. P33 rebuilds release 1.0 through placement at eight threads and runs CI's flow at four. P36 and P37 are ``make -j2 signoff NUM_THREADS=8`` of both releases and the grade, one after the other in one build folder of a fresh clone, as the record beside them tells. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), estimated from placement parasitics until the clock tree and routing
 exist. Area is standard-cell area without taps unless the row says otherwise. A record of each run that decided something is
 beside this table.
@@ -391,3 +391,23 @@ beside this table.
      - 0 routed
      - 8,079.4 tree (55.5%)
      - `P34 and P35: leaf-ordered scan <p34-p35-scan-order.rst>`_
+   * - P36
+     - ``38fb700``
+     - ``make -j2 signoff``: release 1.0 signed off and release 1.1's ECO stages built while the grade's closing ECO stopped in its second round (RSZ-0074); stopped in release 1.1's view stage
+     - grade -12.7 routed, +3.3 after round 1, -5.5 before round 2
+     - n/a
+     - grade -3.1 routed, +7.0 after round 1, +4.5 before round 2
+     - 0
+     - 0 routed (both)
+     - grade 8,079.4 after the tree, as P35
+     - `P36 and P37: make -j2 signoff <p36-p37-signoff-branches.rst>`_
+   * - P37
+     - ``a18f965``
+     - ``make -j2 signoff`` in P36's build folder: release 1.0 and release 1.1 signed off; the grade's closing ECO in two rounds, final stage and views; the grade's sign-off running when first recorded
+     - release 1.0 +19.0 and release 1.1 +19.4 signed off; grade +1.4 after round 2's timing step, -3.5 final
+     - grade -11.4 final
+     - release 1.0 +0.8 and release 1.1 +6.5 signed off; grade +7.0 after round 2's timing step, +5.4 final
+     - 0
+     - 0 after both closing routes
+     - release 1.0 8,182.6 and release 1.1 8,226.1 signed off; grade 55.8% final
+     - `P36 and P37: make -j2 signoff <p36-p37-signoff-branches.rst>`_

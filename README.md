@@ -40,7 +40,9 @@ The grade is built by release 1.0's stage scripts with the grade's settings (flo
 `build/release_1_2/`, closed by a route-preserving ECO built from release 1.1's ECO steps, and signed
 off twice on one database: `signoff/todorokite_trs_1200.toml` at 833 ps with the grade's locked
 limits, and `signoff/todorokite_trs_1200_sheet.toml` against the sheet's 1.10 GHz limits.
-`make -j2 signoff` is meant to build it beside release 1.0 at seven threads; no such run has been made yet.
+`make -j2 signoff` builds it at seven threads beside release 1.0's and 1.1's flow and sign-off, each
+branch to its end whatever the other does, and then signs it off where its flow finished; P36 and
+P37 ran it ([record](runs/p36-p37-signoff-branches.rst)).
 
 | Run | What it showed |
 |---|---|
@@ -50,18 +52,22 @@ limits, and `signoff/todorokite_trs_1200_sheet.toml` against the sheet's 1.10 GH
 | P32 | The grade with `BUFx2` port buffers and `HB1xp67` hold cells, at seven threads: placed -0.1 ps, -10.2 ps after the tree at 56.2% utilization (release 1.0: 55.8%), +11.7 ps of setup at global route; its detailed route was stopped in its first iteration when the session's time ran out |
 | P34 | P32's settings again: placed as P32. Before hold repair on its tree, 773 scan inputs missed 5 ps of hold at FF, each on a chain link between two clock leaf nets, and none of the 4,022 links within one leaf did ([record](runs/p34-p35-scan-order.rst)) |
 | P35 | The grade as `flow/grade.mk` now builds it, with the scan chains taken one clock leaf at a time after the tree: 8,079.4 um2 and 55.5% after the tree (118 um2 and 0.7 points under P32), -7.6 ps; routed with 0 violations in 2 h 18 min; the closing ECO's first round took setup from -12.7 to +3.3 ps and hold from -3.1 to +7.0 ps on the extracted wires. Its route of the changed nets, the second round, the final stage, the views and sign-off had not finished |
+| P36 | `make -j2 signoff` at `38fb700`: release 1.0 signed off while the grade's closing ECO stopped in its second round with RSZ-0074, raised while the setup repair tried to remove a buffer whose net's global route reached one of its three loads ([record](runs/p36-p37-signoff-branches.rst)) |
+| P37 | `make -j2 signoff` at `a18f965` in P36's build folder, with the closing ECO's setup repair by threshold and pin swaps only: releases 1.0 and 1.1 signed off again; both closing rounds of the grade ran through (+1.4 ps of setup and +7.0 ps of hold after the second round's timing step), and its final stage read -3.5 ps of setup and +5.4 ps of hold at 55.8% utilization ([record](runs/p36-p37-signoff-branches.rst)) |
 
 CI now also checks the grade's lock and design description in both configurations and the drop-in check's failure test; `.ci/run` from a fresh clone of `952f816`, with an empty home folder and a plain PATH, passed 18 checks in 19 min 13 s.
 
 ![The grade's routed layout, run P35](runs/p35-routed.png)
 
-Open for release 1.2: the end of P35's closing ECO, its final database and views (none has been
-built), its sign-off in both configurations, the own checks and the drop-in check on its views,
-the views in `views/release_1_2/`, its rows in `runs/signoff.csv`, and the release run. After the
-tree P35 sits 0.7 points under P32, so the final utilization is expected near 56.0%, inside the own
-check's window, but no final database has measured it. The leaf-ordered chains lengthened the scan
-wires from 16,244 um to 25,710 um, and P35's detailed route took 2 h 18 min, with a CI run beside it for its first 80 minutes, where
-P27's took 61 min.
+Open for release 1.2: its setup, which P37's final stage read at -3.5 ps (TNS -11.4 ps) at SS,
+since the closing ECO's setup repair, limited to threshold and pin swaps, stopped at +1.4 ps before
+its second route; the outcome of its sign-off in both configurations, its own checks and the drop-in
+check on P37's views, which were running when this was written; the views in
+`views/release_1_2/`; its rows in `runs/signoff.csv`; and the release run. P37's final utilization
+is 55.8%, inside the own check's window of 55.5% to 56.5%. The leaf-ordered chains lengthened the
+scan wires from 16,244 um to 25,710 um; P36's detailed route of the grade took 1 h 24 min beside
+release 1.0's, and P35's 2 h 18 min with a CI run beside it for its first 80 minutes, where P27's
+took 61 min.
 
 ## Release 1.1
 
@@ -124,9 +130,11 @@ block, with its figures from P19 (`make integration-figures`).
 | `views/todorokite_trs_ss.lib`, `_ff.lib` | Liberty timing models (no internal paths, no power; register-file figures are estimates) | 1.15 MB each |
 
 To build them from a clean checkout: link `build/` to an empty folder outside the checkout and run
-`make signoff NUM_THREADS=8` (2 h 44 min and 21.4 GB at eight threads in P25: 1 h 33 min for release
-1.0 with its sign-off and own checks, then 1 h 11 min for release 1.1's ECO, its sign-off and own checks), or `make views` for the
-views alone. `make check-views` holds them to each other and to the flat block's timing.
+`make -j2 signoff NUM_THREADS=8`, or `make views` for the views alone. That builds and signs off
+release 1.2 as well, beside releases 1.0 and 1.1; before release 1.2 was added, `make signoff
+NUM_THREADS=8` took 2 h 44 min and 21.4 GB in P25 (1 h 33 min for release 1.0 with its sign-off and
+own checks, then 1 h 11 min for release 1.1's ECO, its sign-off and own checks). With release 1.2's
+flow beside them, two detailed routes of about 20 GB each can run at once. `make check-views` holds them to each other and to the flat block's timing.
 
 ## Targets and results
 
@@ -207,7 +215,7 @@ which is the project's sign-off. The ASAP7 platform is used in place under `$FLO
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, the test of `make signoff`'s two branches (`tests/signoff_branches/run.sh`), and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area; `.ci/run` from a fresh clone of `b070bbd` printed 51.4% there and 60.1% for the copy, and passed 19 checks in 41 min 31 s beside a detailed route at seven threads |
+| `make ci` | The test command: model tests, document markup, unit testbenches, the formal tests of mutants 28 and 105 (and 17 of the `--seed 2` draw), `signoff run --only lock,design,bench,coverage,mutants`, release 1.1's patched bench and coverage, the flow through global placement, `signoff run --early` on that database, the test of `make signoff`'s two branches (`tests/signoff_branches/run.sh`), and the floorplan check, which holds that database to 50.8% to 51.8% utilization (doc/spec.rst, "Utilization windows") and must reject a copy with a fifth more cell area; `.ci/run` from a fresh clone of `a18f965`, with an empty home folder and a plain PATH, printed 51.4% there, rejected the copy and passed 20 checks in 30 min 6 s, beside P37's flow at eight and seven threads |
 | `make` | Synthesis, floorplan, power grid and placement into `build/` |
 | `make check-floorplan` | Utilization (50.8% to 51.8%), aspect, pin edges, macro placement and layers on the place stage's global placement database |
 | `make views` | Hand-off views of the final database into `build/views/`; `make check-views` holds them to each other and to the flat block's timing, and `make clock-report` gives insertion delay and skew |
