@@ -403,11 +403,11 @@ beside this table.
      - `P36 and P37: make -j2 signoff <p36-p37-signoff-branches.rst>`_
    * - P37
      - ``a18f965``
-     - ``make -j2 signoff`` in P36's build folder: release 1.0 and release 1.1 signed off; the grade's closing ECO in two rounds, final stage and views; the grade's sign-off running when first recorded
-     - release 1.0 +19.0 and release 1.1 +19.4 signed off; grade +1.4 after round 2's timing step, -3.5 final
-     - grade -11.4 final
-     - release 1.0 +0.8 and release 1.1 +6.5 signed off; grade +7.0 after round 2's timing step, +5.4 final
+     - ``make -j2 signoff`` in P36's build folder, status 2 after 2 h 50 min: release 1.0 and release 1.1 signed off; the grade's closing ECO in two rounds, final stage, views, own checks and drop-in check passed, and its sign-off failed at 833 ps (setup -3.3 ps on 4 endpoints; no committed views or record rows) and against the sheet's limits only for want of record rows
+     - release 1.0 +19.0 and release 1.1 +19.4 signed off; grade +1.4 after round 2's timing step, -3.5 final, -3.3 at sign-off
+     - grade -11.4 final, -10.5 at sign-off
+     - release 1.0 +0.8 and release 1.1 +6.5 signed off; grade +7.0 after round 2's timing step, +5.4 final and at sign-off
      - 0
      - 0 after both closing routes
-     - release 1.0 8,182.6 and release 1.1 8,226.1 signed off; grade 55.8% final
+     - release 1.0 8,182.6 and release 1.1 8,226.1 signed off; grade 8,132.0 at sign-off (55.8%)
      - `P36 and P37: make -j2 signoff <p36-p37-signoff-branches.rst>`_

@@ -127,5 +127,25 @@ the final stage. The final stage counted 54,965 cells without fill,
 utilization 55.8% and SLVT 3.5% of cells, in 5 min 1 s; the views were built
 by 14:53.
 
-The grade's sign-off in both configurations, its own checks and the drop-in
-check were still running when this record was first written.
+Then the grade's sign-off ran on those views, and make ended with status 2
+after 2 h 49 min 40 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL todorokite_trs_1200 (not signed off): 26 passed; failed: slack, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
+           fail setup/func/SS: -0.003273 ns (at least 0), msg_ready to u_msg_out.message[1][261]_reg/D; 4 of 20310 endpoints miss, by 0.01046 ns in all
+           error run: rebuilt.committed: there is no file views/release_1_2/todorokite_trs.lef
+           error run: runs/signoff.csv has no row for todorokite_trs_1200: run once with --record, and commit it
+   SIGNOFF FAIL todorokite_trs_1200_sheet (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL grade-signoff
+
+At 833 ps the grade misses setup at SS by 3.3 ps on 4 of 20,310 endpoints
+(10.5 ps in all), from ``msg_ready``; hold at FF is +5.4 ps, 0 DRC, 0 router
+violations, 8,132.0 um² in 54,965 cells, 55.8% utilization, 57.9 mW at TT.
+The ``rebuilt`` and ``record`` checks fail because release 1.2 has neither
+committed views nor rows in runs/signoff.csv: both come with a grade that
+signs off, and neither was made here. Against the sheet's 1.10 GHz limits
+the same database passes every check but ``record`` (setup +72.7 ps, hold
++5.4 ps). The grade's own checks and the drop-in check passed: utilization
+55.8% (55.5% to 56.5%), four-state reset 26 of 26, scan shift 21 of 21, the
+views' check (70 items) and the drop-in check (5,681 checks, 0 failed).

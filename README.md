@@ -16,7 +16,7 @@ and the fixes of the review of release 1.0 (doc/design_review.rst, R4-1 to R4-3)
 RTL, bench and flow stay as they were, so `make` still rebuilds its database, and P20 did so on a
 new build machine with views equal to `views/` byte for byte. The ECO is a script stage on that
 database (eco/), with its RTL and bench changes as patches in eco/ and a sign-off configuration of
-its own, `signoff/todorokite_trs_eco.toml`. `make signoff` builds and signs off both releases.
+its own, `signoff/todorokite_trs_eco.toml`. `make -j2 signoff` builds and signs off both releases, and release 1.2 beside them (below).
 P22 ran the ECO stages on P20's database in the project's checkout, routing only the nets that the
 ECO changed. The release run P25 (`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` at `19356cc`,
 after `git clean -xdf` and from an empty build folder) gave SIGNOFF PASS for release 1.0 (30 passed)
@@ -53,21 +53,21 @@ P37 ran it ([record](runs/p36-p37-signoff-branches.rst)).
 | P34 | P32's settings again: placed as P32. Before hold repair on its tree, 773 scan inputs missed 5 ps of hold at FF, each on a chain link between two clock leaf nets, and none of the 4,022 links within one leaf did ([record](runs/p34-p35-scan-order.rst)) |
 | P35 | The grade as `flow/grade.mk` now builds it, with the scan chains taken one clock leaf at a time after the tree: 8,079.4 um2 and 55.5% after the tree (118 um2 and 0.7 points under P32), -7.6 ps; routed with 0 violations in 2 h 18 min; the closing ECO's first round took setup from -12.7 to +3.3 ps and hold from -3.1 to +7.0 ps on the extracted wires. Its route of the changed nets, the second round, the final stage, the views and sign-off had not finished |
 | P36 | `make -j2 signoff` at `38fb700`: release 1.0 signed off while the grade's closing ECO stopped in its second round with RSZ-0074, raised while the setup repair tried to remove a buffer whose net's global route reached one of its three loads ([record](runs/p36-p37-signoff-branches.rst)) |
-| P37 | `make -j2 signoff` at `a18f965` in P36's build folder, with the closing ECO's setup repair by threshold and pin swaps only: releases 1.0 and 1.1 signed off again; both closing rounds of the grade ran through (+1.4 ps of setup and +7.0 ps of hold after the second round's timing step), and its final stage read -3.5 ps of setup and +5.4 ps of hold at 55.8% utilization ([record](runs/p36-p37-signoff-branches.rst)) |
+| P37 | `make -j2 signoff` at `a18f965` in P36's build folder, with the closing ECO's setup repair by threshold and pin swaps only: releases 1.0 and 1.1 signed off again; both closing rounds of the grade ran through (+1.4 ps of setup and +7.0 ps of hold after the second round's timing step), and its final stage read -3.5 ps of setup and +5.4 ps of hold at 55.8% utilization. Its own checks and the drop-in check passed; sign-off at 833 ps failed on setup (-3.3 ps at SS on 4 of 20,310 endpoints, 10.5 ps in all) and on the missing committed views and record rows, and against the sheet's 1.10 GHz limits only on the missing record rows (setup +72.7 ps). Make ended with status 2 after 2 h 50 min ([record](runs/p36-p37-signoff-branches.rst)) |
 
 CI now also checks the grade's lock and design description in both configurations and the drop-in check's failure test; `.ci/run` from a fresh clone of `952f816`, with an empty home folder and a plain PATH, passed 18 checks in 19 min 13 s.
 
 ![The grade's routed layout, run P35](runs/p35-routed.png)
 
-Open for release 1.2: its setup, which P37's final stage read at -3.5 ps (TNS -11.4 ps) at SS,
-since the closing ECO's setup repair, limited to threshold and pin swaps, stopped at +1.4 ps before
-its second route; the outcome of its sign-off in both configurations, its own checks and the drop-in
-check on P37's views, which were running when this was written; the views in
-`views/release_1_2/`; its rows in `runs/signoff.csv`; and the release run. P37's final utilization
-is 55.8%, inside the own check's window of 55.5% to 56.5%. The leaf-ordered chains lengthened the
-scan wires from 16,244 um to 25,710 um; P36's detailed route of the grade took 1 h 24 min beside
-release 1.0's, and P35's 2 h 18 min with a CI run beside it for its first 80 minutes, where P27's
-took 61 min.
+Open for release 1.2, so `make -j2 signoff` still ends with status 2: its setup at 833 ps, which
+sign-off read at -3.3 ps at SS on P37's views (4 of 20,310 endpoints, from `msg_ready`), since the
+closing ECO's setup repair, limited to threshold and pin swaps, stopped at +1.4 ps before its second
+route; the views in `views/release_1_2/`, whose absence fails sign-off's `rebuilt` check; its rows in
+`runs/signoff.csv`, whose absence fails the `record` check in both configurations; and the release
+run. On P37 its own checks and the drop-in check passed, utilization 55.8% among them. The
+leaf-ordered chains lengthened the scan wires from 16,244 um to 25,710 um; P36's detailed route of
+the grade took 1 h 24 min beside release 1.0's, and P35's 2 h 18 min with a CI run beside it for
+its first 80 minutes, where P27's took 61 min.
 
 ## Release 1.1
 
